@@ -30,6 +30,33 @@ if {[llength $placed_buffers]} {
 buffer_ports
 set hand_built [list [buffer_clock_port fab_clk]]
 
+# The north ports' buffers would be legalized into the channel's mouth,
+# and their wires would turn there across the partitions' edge buses.
+# They go below the mouth's keep-out instead, so the channel's wires pass it
+# straight.
+set dbu [$block getDbUnitsPerMicron]
+set north_y 0
+foreach name [dict keys $corr_places] {
+  set north_y [expr {max($north_y, [[[$block findInst $name] getBBox] yMin])}]
+}
+set buffer_y [expr {$north_y - round(($macro_halo + $mouth_depth + 2.0) * $dbu)}]
+set moved 0
+foreach port [get_ports $north_ports] {
+  set bterm [$block findBTerm [get_name $port]]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [$inst isFixed]} {
+    continue
+  }
+  set port_x [[[lindex [$bterm getBPins] 0] getBBox] xMin]
+  $inst setLocation $port_x $buffer_y
+  incr moved
+}
+puts "north port buffers below the channel's mouth: $moved"
+
 # trunk and partition branches
 lappend hand_built {*}[build_trunk] {*}[build_branches]
 detailed_placement

@@ -168,6 +168,37 @@ foreach row [$block getRows] {
   }
 }
 
+# Soft blockages where wires turn: the channel's wires fan out into the
+# spine below its mouth, and a dump buffer's pin nets run along its pin edge
+# to the logic further in. Cells packed there took the tracks and global
+# route overflowed. Legalization may still use them.
+proc soft_blockage {x1 y1 x2 y2} {
+  set blockage [odb::dbBlockage_create $::block \
+    [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}] \
+    [expr {round($x2 * $::dbu)}] [expr {round($y2 * $::dbu)}]]
+  $blockage setSoft
+}
+set spine_top [expr {$north_y - $macro_halo}]
+soft_blockage [expr {$channel_left - $mouth_margin}] [expr {$spine_top - $mouth_depth}] \
+  [expr {$east_x + $mouth_margin}] $spine_top
+foreach inst $dump_buffers {
+  set box [$inst getBBox]
+  set x1 [microns [$box xMin]]
+  set x2 [microns [$box xMax]]
+  if {$x1 < $centre_x} {
+    set x2 [expr {$x2 + $pin_band_reach}]
+  } else {
+    set x1 [expr {$x1 - $pin_band_reach}]
+  }
+  if {[microns [$box yMin]] > $centre_y} {
+    set y2 [expr {[microns [$box yMin]] - $macro_halo}]
+    soft_blockage $x1 [expr {$y2 - $pin_band_depth}] $x2 $y2
+  } else {
+    set y1 [expr {[microns [$box yMax]] + $macro_halo}]
+    soft_blockage $x1 $y1 $x2 [expr {$y1 + $pin_band_depth}]
+  }
+}
+
 # pins
 proc port_names {patterns} {
   set names {}

@@ -82,6 +82,17 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+
+# The incremental route moves only the nets that the repairs touched, and
+# left an edge over where hold buffers joined the partitions' edge buses.
+# A whole route again spreads every net around them.
+# The old route's congestion markers would be written again as this one's.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
+file delete $build_dir/groute_congestion.rpt
+global_route -congestion_report_file $build_dir/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
@@ -99,12 +110,15 @@ report_checks -path_delay min -scene fast -group_path_count 10 -format full_cloc
 # congestion left by the last, incremental global route
 set over_edges 0
 set over_tracks 0
-set channel [open $build_dir/groute_congestion.rpt]
-foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
-  incr over_edges
-  incr over_tracks $tracks
+# the router writes the report only when some edge is over
+if {[file exists $build_dir/groute_congestion.rpt]} {
+  set channel [open $build_dir/groute_congestion.rpt]
+  foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
+    incr over_edges
+    incr over_tracks $tracks
+  }
+  close $channel
 }
-close $channel
 lassign [clock_figures] clock_lines
 stage_figures groute [concat [list \
   "gcell edges over capacity   $over_edges, by $over_tracks tracks (derated)" \

@@ -32,6 +32,12 @@ set die_margin 25.0
 set spine_height 600.0
 set channel_width 50.0
 set macro_halo 10.0
+# soft keep-outs below the north channel's mouth and along the dump
+# buffers' pin edges
+set mouth_margin 100.0
+set mouth_depth 60.0
+set pin_band_depth 20.0
+set pin_band_reach 60.0
 set corr_places {
   u_corr0 {north west R0}
   u_corr1 {north east MY}
