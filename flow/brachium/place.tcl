@@ -118,6 +118,7 @@ dict for {clock flops} $domains {
   }
 }
 
+set stitched [dict create]
 set channel_x [expr {[[[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox] xMin] / double($dbu)}]
 dict for {clock indexes} $chains {
   set order [serpentine [dict get $domains $clock]]
@@ -153,8 +154,26 @@ dict for {clock indexes} $chains {
     set index [lindex $indexes $chain]
     connect_chain $index $flops
     puts "scan chain $index: [llength $flops] flops on $clock, ending at [[lindex $flops end] getName]"
+    dict set stitched $index [list $clock $flops]
   }
 }
+
+# scan map: a row a chain, then a row a flop in shift order
+set map [open $build_dir/scan_map.tsv w]
+puts $map "# chain\tindex\tscan_in\tscan_out\tclock\tlength"
+foreach index [lsort -integer [dict keys $stitched]] {
+  lassign [dict get $stitched $index] clock flops
+  puts $map "chain\t$index\tscan_in\[$index\]\tscan_out\[$index\]\t$clock\t[llength $flops]"
+}
+puts $map "# flop\tchain\tposition\tinstance"
+foreach index [lsort -integer [dict keys $stitched]] {
+  set position 0
+  foreach flop [lindex [dict get $stitched $index] 1] {
+    puts $map "flop\t$index\t$position\t[$flop getName]"
+    incr position
+  }
+}
+close $map
 
 # fabric clock mux beside the logic it clocks
 place_fabric_mux

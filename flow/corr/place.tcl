@@ -144,6 +144,22 @@ set report [open $build/scan_chains.rpt w]
 puts $report [join $stitch_report \n]
 close $report
 
+# scan map: a row a chain, then a row a flop in shift order
+set map [open $build/scan_map.tsv w]
+puts $map "# chain\tindex\tscan_in\tscan_out\tclock\tlength"
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    puts $map "chain\t$chain\tscan_in\[$chain\]\tscan_out\[$chain\]\tcore_clk\t[llength [lindex $chains $chain]]"
+}
+puts $map "# flop\tchain\tposition\tinstance"
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set position 0
+    foreach flop [lindex $chains $chain] {
+        puts $map "flop\t$chain\t$position\t[$flop getName]"
+        incr position
+    }
+}
+close $map
+
 global_connect
 save_stage global
 write_verilog $build/global.v
