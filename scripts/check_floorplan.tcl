@@ -48,6 +48,10 @@ set settings_file flow/$level/settings.tcl
 if {[info exists ::env(CHECK_SETTINGS)]} {
   set settings_file $::env(CHECK_SETTINGS)
 }
+set scan_map_file build/$level/scan_map.tsv
+if {[info exists ::env(CHECK_SCAN_MAP)]} {
+  set scan_map_file $::env(CHECK_SCAN_MAP)
+}
 
 set failures 0
 proc result {check passed text} {
@@ -630,6 +634,64 @@ proc trace_chain {port} {
   }
 }
 
+# the stitching stage's scan map: a chain row with ports, clock and length
+# for each chain, then each chain's flops by position
+proc read_scan_map {path} {
+  if {![file exists $path]} {
+    error "no scan map $path"
+  }
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set chains [dict create]
+  set places [dict create]
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line \t]
+    lassign $fields kind index
+    if {![string is integer -strict $index]} {
+      error "$path line $number: no chain number"
+    }
+    if {$kind eq "chain" && [llength $fields] == 6} {
+      lassign $fields kind index scan_in scan_out clock length
+      if {$scan_in ne "scan_in\[$index\]" || $scan_out ne "scan_out\[$index\]" || $clock eq ""
+          || ![string is integer -strict $length] || $length <= 0 || [dict exists $chains $index]} {
+        error "$path line $number: a malformed chain row"
+      }
+      dict set chains $index [list $clock $length]
+    } elseif {$kind eq "flop" && [llength $fields] == 4 && [string is integer -strict [lindex $fields 2]]} {
+      set key "$index [lindex $fields 2]"
+      if {[dict exists $places $key] || [lindex $fields 3] eq ""} {
+        error "$path line $number: a repeated or empty flop row"
+      }
+      dict set places $key [lindex $fields 3]
+    } else {
+      error "$path line $number: neither a chain nor a flop row"
+    }
+  }
+  set map [dict create]
+  dict for {index chain} $chains {
+    lassign $chain clock length
+    set flops {}
+    for {set position 0} {$position < $length} {incr position} {
+      if {![dict exists $places "$index $position"]} {
+        error "$path: chain $index has no flop at position $position"
+      }
+      lappend flops [dict get $places "$index $position"]
+      dict unset places "$index $position"
+    }
+    dict set map $index [list $clock $flops]
+  }
+  if {[dict size $places]} {
+    error "$path: [dict size $places] flop rows outside its chains"
+  }
+  return $map
+}
+
 attempt scan {
   set misses {}
   set notes {}
@@ -640,6 +702,14 @@ attempt scan {
     }
   } else {
     set chains $top_chains
+  }
+  set scan_map [read_scan_map $scan_map_file]
+  set mapped {}
+  foreach index [lsort -integer [dict keys $scan_map]] {
+    lappend mapped $index [lindex [dict get $scan_map $index] 0]
+  }
+  if {$mapped ne $chains} {
+    lappend misses "$scan_map_file gives chains and clocks {$mapped}, not {$chains}"
   }
   set stitched [dict create]
   foreach {index clock} $chains {
@@ -664,6 +734,17 @@ attempt scan {
     }
     foreach flop $flops {
       dict set stitched [$flop getName] 1
+    }
+    if {[dict exists $scan_map $index]} {
+      set names [lmap flop $flops { $flop getName }]
+      set listed [lindex [dict get $scan_map $index] 1]
+      if {$names ne $listed} {
+        set position 0
+        while {[lindex $names $position] eq [lindex $listed $position]} {
+          incr position
+        }
+        lappend misses "chain $index leaves the scan map at position $position of [llength $listed]"
+      }
     }
     lappend notes "$index:[llength $flops]"
   }
@@ -720,7 +801,7 @@ attempt scan {
     }
   }
   result scan [expr {[llength $misses] == 0}] \
-    [expr {[llength $misses] ? [join [lrange $misses 0 4] "; "] : "$total flops in chains [join $notes { }], at most $chain_limit each, one clock each, no synchronizer at an end"}]
+    [expr {[llength $misses] ? [join [lrange $misses 0 4] "; "] : "$total flops in chains [join $notes { }] as $scan_map_file lists them, at most $chain_limit each, one clock each, no synchronizer at an end"}]
 }
 
 # flow settings against the targets

@@ -15,7 +15,6 @@ STAGES = ["place", "cts", "route", "final"]
 PARTITION_CHAINS = 3
 TOP_CHAINS = 16
 RUN_SECONDS = 900
-MAX_FLOPS = 2000
 
 
 class CheckError(Exception):
@@ -39,91 +38,49 @@ def sram_models(netlists):
     return files
 
 
-# scan maps: the partition's report, and at the top a report or the place log
-def read_map(path):
-    lengths = {}
-    text = path.read_text()
-    for index, count in re.findall(r"^chain\s+(\d+)\s+(\d+)\s+flops", text, re.M):
-        lengths[int(index)] = int(count)
-    for index, count in re.findall(r"^scan chain (\d+): (\d+) flops", text, re.M):
-        lengths[int(index)] = int(count)
-    return lengths
-
-
-# without a map, each chain is followed from its scan_in port through
-# buffers and inverters to the next SCD pin
-def trace_lengths(netlist, chains):
-    if netlist is None or not netlist.is_file():
-        raise CheckError(f"no scan map, and no netlist to trace ({netlist})")
-    text = netlist.read_text()
-    readers = defaultdict(list)
-    driven = {}
-    for master, name, body in re.findall(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
-        for pin, net in re.findall(r"\.(\w+)\(\s*(.*?)\s*\)\s*(?:,|$)", body.replace("\n", " ")):
-            if pin in ("Q", "X", "Y"):
-                driven[name] = net
-            else:
-                readers[net].append((name, master, pin))
-    aliases = defaultdict(list)
-    for target, source in re.findall(r"^\s*assign\s+(.*?)\s*=\s*(.*?)\s*;", text, re.M):
-        aliases[source].append(target)
-
-    def next_flops(net):
-        found, stack, seen = [], [net], set()
-        while stack:
-            net = stack.pop()
-            if net in seen:
-                continue
-            seen.add(net)
-            found += [net] if net.startswith("scan_out[") else []
-            stack += aliases.get(net, [])
-            for name, master, pin in readers.get(net, []):
-                if pin == "SCD":
-                    found.append(name)
-                elif re.match(r"sg13g2_(buf|inv|dlygate)", master) and name in driven:
-                    stack.append(driven[name])
-        return found
-
-    lengths = {}
-    for index in chains:
-        net, count = f"scan_in[{index}]", 0
-        while len(found := next_flops(net)) == 1 and found[0] in driven and count <= MAX_FLOPS:
-            count += 1
-            net = driven[found[0]]
-        if found != [f"scan_out[{index}]"]:
-            raise CheckError(f"chain {index} of {netlist} stops after {count} flops, short of scan_out[{index}]")
-        lengths[index] = count
-    return lengths
-
-
-def partition_lengths(build, netlist):
-    path = build / "corr/scan_chains.rpt"
+# scan maps written by the stitching stage of each level
+def read_map(path, expected):
     if not path.is_file():
-        return trace_lengths(netlist, range(PARTITION_CHAINS)), f"{netlist} (traced through SCD pins, no scan map found)"
-    lengths = read_map(path)
-    if sorted(lengths) != list(range(PARTITION_CHAINS)):
-        raise CheckError(f"{path} gives chains {sorted(lengths)}, not 0 to {PARTITION_CHAINS - 1}")
-    return lengths, str(path)
+        raise CheckError(f"no scan map {path}")
+    lengths = {}
+    positions = defaultdict(set)
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        try:
+            if fields[0] == "chain" and len(fields) == 6:
+                index, length = int(fields[1]), int(fields[5])
+                if fields[2] != f"scan_in[{index}]" or fields[3] != f"scan_out[{index}]" or index in lengths or length <= 0:
+                    raise ValueError
+                lengths[index] = length
+            elif fields[0] == "flop" and len(fields) == 4 and fields[3]:
+                positions[int(fields[1])].add(int(fields[2]))
+            else:
+                raise ValueError
+        except ValueError:
+            raise CheckError(f"{path} line {number} is not a chain or flop row: {line[:80]}")
+    if sorted(lengths) != sorted(expected):
+        raise CheckError(f"{path} gives chains {sorted(lengths)}, not {min(expected)} to {max(expected)}")
+    for index, length in lengths.items():
+        if positions.pop(index, set()) != set(range(length)):
+            raise CheckError(f"{path}: the flop rows of chain {index} do not fill its {length} positions")
+    if positions:
+        raise CheckError(f"{path}: flop rows on chains {sorted(positions)} that it does not list")
+    return lengths
 
 
-def top_lengths(build, netlist, partition):
-    corr, corr_source = partition_lengths(build, partition)
+def partition_lengths(build):
+    path = build / "corr/scan_map.tsv"
+    return read_map(path, range(PARTITION_CHAINS)), str(path)
+
+
+def top_lengths(build):
+    corr, corr_source = partition_lengths(build)
     lengths = {index: corr[index % PARTITION_CHAINS] for index in range(4 * PARTITION_CHAINS)}
-    expected = set(range(4 * PARTITION_CHAINS, TOP_CHAINS))
-    for source in (build / "brachium/scan_chains.rpt", build / "brachium/place.log"):
-        own = read_map(source) if source.is_file() else {}
-        if own:
-            break
-    else:
-        own = trace_lengths(netlist, sorted(expected))
-        source = f"{netlist} (traced through SCD pins, no scan map found)"
-    if not expected <= own.keys() or not own.keys() <= set(range(TOP_CHAINS)):
-        raise CheckError(f"{source} gives top chains {sorted(own)}, not {min(expected)} to {max(expected)}")
-    for index in own.keys() - expected:
-        if own[index] != lengths[index]:
-            raise CheckError(f"{source} gives chain {index} {own[index]} flops, the partition's map {lengths[index]}")
-    lengths.update(own)
-    return lengths, f"{corr_source} and {source}"
+    path = build / "brachium/scan_map.tsv"
+    lengths.update(read_map(path, range(4 * PARTITION_CHAINS, TOP_CHAINS)))
+    return lengths, f"{corr_source} and {path}"
 
 
 def latest(folder):
@@ -246,9 +203,9 @@ def main():
         print(f"{level}: {label}")
         try:
             if level == "corr":
-                lengths, source = partition_lengths(args.build, netlist)
+                lengths, source = partition_lengths(args.build)
             else:
-                lengths, source = top_lengths(args.build, netlist, partition)
+                lengths, source = top_lengths(args.build)
             print(f"  chain lengths from {source}")
             ok, passed = check(args.simulator, args.cells, level, netlist, partition, lengths,
                                args.out / f"{number}_{level}_{netlist.stem}")
