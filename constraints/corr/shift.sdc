@@ -19,9 +19,12 @@ set_load 0.010 [all_outputs]
 source constraints/mean_arrival.tcl
 set outside [at_mean_arrival scan_clk]
 
-# shift budget: half the scan period on each side of the partition
+# Shift budget: the top gives its own scan and reset inputs half the scan
+# period, and then needs up to 4.4 ns more to bring them to the partition's
+# pins (the reset through its test-mode bypass), so the inputs get 26 ns
+# outside and the outputs half the period.
 set shift_inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 20.0 $shift_inputs
+set_input_delay {*}$outside -max 26.0 $shift_inputs
 set_input_delay {*}$outside -min 0.0 $shift_inputs
 set_output_delay {*}$outside -max 20.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
