@@ -1,136 +1,114 @@
 Brachium-2SB integration notes
 ==============================
 
-Brachium-2SB is delivered as one hard block for the back-end chip. It takes
-bins from the channelizer on its west edge, sends corrected results to the
-integrator on its east edge, and connects to the host fabric and the tester
-on its north edge. It is fed through its own supply ring, whose west and
-east sides are its supply pins. The behaviour at the ports and registers is
-given in the interface specification (``doc/interface.rst``), and the
-floorplan, clocks and budgets in the design plan (``doc/spec.rst``). Figures
-that come from implementation runs are recorded in ``runs/``.
+Brachium-2SB is delivered as one hard block, ``brachium``, for the back-end
+chip. It contains four copies of the hardened partition ``corr`` and 20 SRAM
+macros, four in each partition and the four dump buffers in the spine
+between the partition rows. It takes bins from the channelizer on its west
+edge, sends corrected results to the integrator on its east edge, and
+connects to the host fabric and the tester on its north edge. The behaviour
+at the ports and registers is given in the interface specification
+(``doc/interface.rst``), and the floorplan, clocks and budgets in the design
+plan (``doc/spec.rst``).
 
-Hand-off
---------
+Instantiation
+-------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Content
-   * - GDS
-     - merged layout of the top and the four partitions, macros included
-   * - LEF
-     - abstract of ``brachium`` with its outline, signal pins, routing
-       obstructions and the supply ring's west and east sides as supply
-       pins
-   * - Liberty
-     - timing model of the routed block at the slow (1.08 V, 125 C),
-       typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
-   * - netlist
-     - flat Verilog netlist of both levels, scan chains stitched
-   * - SPEF
-     - extracted parasitics of the routed block for each corner
-   * - SDC
-     - constraints for each mode (``func``, ``mbist``, ``shift``) at both
-       levels
-   * - partition budgets
-     - the port constraints that ``corr`` was closed against
-   * - flat timing reports
-     - setup and hold across both levels in every mode, with extracted
-       parasitics
-   * - BIST map
-     - the macro instance behind each ``BIST_FAIL`` bit
-   * - scan map
-     - for each chain, its ``scan_in`` and ``scan_out`` index, clock tree,
-       length and flop order
-
-All views are built by the Makefile from a clean checkout. The block's
-sign-off state is given in the README.
-
-Ports and timing
-----------------
+The block's outline is 3576.96 x 2392.74 um, fixed at RTL freeze. It is
+placed as one macro and holds its own supply ring inside a 25 um margin, so
+it needs no halo for its supply. Signals inside the block are routed up to
+TopMetal1, and the block's supply straps cross its whole width on TopMetal2,
+so the chip should route no wire over it. The LEF view gives the exact pins and
+obstructions.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Edge
-     - Direction
-     - Clock
-     - External delay
-   * - ``core_clk``
-     - west
-     - in
-     -
-     -
-   * - ``core_rst_n``
-     - west
-     - in
-     - asynchronous
-     -
-   * - ``in_valid``, ``in_data[103:0]``
-     - west
-     - in
-     - ``core_clk``
-     - input delay 3.8 ns
-   * - ``in_ready``
-     - west
-     - out
-     - ``core_clk``
-     - output delay 3.8 ns
-   * - ``res_valid``, ``res_bin[7:0]``, ``res_data[127:0]``
-     - east
-     - out
-     - ``core_clk``
-     - output delay 3.3 ns
-   * - ``fab_clk``
-     - north
-     - in
-     -
-     -
-   * - ``fab_rst_n``
-     - north
-     - in
-     - asynchronous
-     -
-   * - ``ahb_*`` inputs
-     - north
-     - in
-     - ``fab_clk``
-     - input delay 8.3 ns
-   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_irq``
-     - north
-     - out
-     - ``fab_clk``
-     - output delay 8.3 ns
-   * - ``scan_clk``
-     - north
-     - in
-     -
-     -
-   * - ``test_mode``
-     - north
-     - in
-     - static
-     -
-   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - north
-     - in, out
-     - ``scan_clk``
-     - timed in ``shift`` only
+   * - Edge
+     - Ports
+     - Pin layers
+     - Pin band (um)
+   * - west
+     - ``core_clk``, ``core_rst_n``, ``in_valid``, ``in_ready``,
+       ``in_data[103:0]``
+     - Metal3, Metal5
+     - y = 1196.6 to 1285.2, ``core_clk`` lowest on Metal3
+   * - east
+     - ``res_valid``, ``res_bin[7:0]``, ``res_data[127:0]``
+     - Metal3, Metal5
+     - y = 1142.4 to 1223.5
+   * - north
+     - ``fab_clk``, ``fab_rst_n``, ``ahb_*``, ``scan_clk``, ``test_mode``,
+       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - Metal2, Metal4
+     - x = 1765.9 to 1811.0, at the mouth of the north channel
+   * - west and east
+     - ``VDD``, ``VSS``
+     - TopMetal1
+     - the ring's west and east sides, full height
 
-The block's outline is 3576.96 x 2392.74 um. The west and east pins lie
-within y = 1107.20 to 1285.54 um on Metal3 and Metal5, with ``core_clk`` at
-y = 1196.58 um, and the north pins within x = 1765.52 to 1811.44 um on
-Metal2 and Metal4 (``runs/002-placed-trial.rst``).
+The west and east pins lie within the spine's height, and the north pins
+within the 49.92 um channel between ``u_corr0`` and ``u_corr1``. The bands
+are pin origins in the top's routed layout in ``build/`` at commit a3c5d68
+(``build/brachium/final.def``), and the channel width is from ``make
+check-floorplan`` on the same commit.
 
-External delays are measured from the mean arrival of the clock at the
-block's sinks. The chip's clock tree must therefore be balanced with the
-block's mean insertion delay counted behind its clock pins. The Liberty
-model carries that delay (see ``runs/``). Hold is checked with a
-minimum external delay of 0 ns. The exact pin positions are in the LEF
-view.
+Inside the block the partitions are placed as below. Each partition has its
+signal pins on Metal4 along its spine edge and its supply pins on TopMetal1,
+and it obstructs Metal1 to TopMetal1 (``build/corr/corr.lef``), which leaves
+TopMetal2 to the top's straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Quadrant
+     - Orientation
+   * - ``u_corr0``
+     - north west
+     - R0
+   * - ``u_corr1``
+     - north east
+     - MY
+   * - ``u_corr2``
+     - south west
+     - MX
+   * - ``u_corr3``
+     - south east
+     - R180
+
+Power
+-----
+
+The block has one supply, 1.20 V nominal. TopMetal2 straps 10 um wide at a
+60 um pitch run across the whole width and end on a ring of TopMetal1 and
+TopMetal2, 8 um wide, in the margin around the core. The ring's vertical
+sides are TopMetal1, and its west and east sides are the block's ``VDD`` and
+``VSS`` pins, each net with a pin on both sides. The chip joins its supply to
+both sides, for example with TopMetal2 straps that cross them and drop vias
+onto the TopMetal1 pins. No other supply connection is needed. The
+block meets a static IR drop of 3% per rail measured from the ring, and the
+chip's own drop up to the ring is outside that figure.
+
+Keep-outs
+---------
+
+These hold inside the outline and are checked by ``make check-floorplan``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Keep-out
+   * - around each dump buffer at the top
+     - 10 um halo free of standard cells
+   * - around each macro in a partition
+     - 10.08 um beside and 7.56 um above and below
+   * - the north and south channels between the partitions
+     - no standard cells
+   * - below the north channel's mouth and along the dump buffers' pin edges
+     - soft placement blockages, which leave routing room where the wires
+       turn
 
 Clocks
 ------
@@ -139,101 +117,398 @@ Clocks
    :header-rows: 1
 
    * - Clock
+     - Pin
      - Frequency
      - Relation
-     - Used in
+     - Modes
    * - ``core_clk``
+     - west, Metal3
      - 120 MHz (8.333 ns)
      - the channelizer's clock
      - ``func``, ``mbist``
    * - ``fab_clk``
+     - north
      - 60 MHz (16.667 ns)
      - asynchronous to ``core_clk``
      - ``func``, ``mbist``
    * - ``scan_clk``
+     - north
      - 25 MHz (40 ns)
      - asynchronous to both
      - ``shift``, with ``test_mode`` high
 
+``core_clk`` runs on a trunk of five buffers, 300 um apart, to the core root
+mux (``u_clk_ctrl.u_core_mux``) at the die centre. The four partition clock
+gates stand beside the root, each 12 um towards its own partition, and drive
+matched branches to the partitions' clock pins. ``fab_clk`` runs down the
+north channel to the fabric root mux (``u_clk_ctrl.u_fab_mux``), placed at
+the middle of the 210 fabric registers. With ``test_mode`` high both root
+muxes select ``scan_clk`` and the partition gates are held open. A chain of
+delay buffers ahead of the fabric mux's scan input matches the fabric root
+to the much longer core tree, to limit the hold cost of paths between the
+domains in shift.
+
+The port budgets count from the mean arrival of each clock at the block's
+sinks, so the chip's tree must be balanced with the block's mean insertion
+delay counted behind its clock pins. The Liberty view carries that delay.
 The block's constraints allow 250 ps of setup and 50 ps of hold uncertainty,
-which must cover each clock's jitter at the pin. Inside the block the
-insertion delay stays within 5.1 ns to every flop and macro pin. Core
-accesses from the host (``CMD`` and the matrix and dump windows) complete
-only while both clocks run, so ``core_clk`` must not stop while the host
-makes them.
+which must cover each clock's jitter at the pin. ``make check-insertion`` on
+commit a3c5d68 with the sign-off layouts measured 2.927 ns from the
+``core_clk`` pin to the latest top sink, 1.535 ns to the latest partition
+pin and 1.426 ns from ``fab_clk`` to its latest sink, against the 5.1 ns
+limit at any flop or macro pin. Core accesses from the host complete only
+while both clocks run, so ``core_clk`` must not stop while the host makes
+them.
 
 Resets
 ------
 
-``core_rst_n`` and ``fab_rst_n`` are active low. Each may be asserted at any
-time, alone or together, and is released inside the block through a
-synchronizer in its own domain, so release needs no timing relation to the
-clock. The domain's clock must run for the release to take effect.
+Both resets are active low and may be asserted at any time, alone or
+together. They differ in how they are released.
 
-* After ``core_rst_n`` rises, ``in_ready`` rises within 2 to 20 core cycles,
-  and the host waits for ``STATUS.CORE_READY`` before any core access.
-* A core reset keeps the memories but puts the core in correction mode. If
-  calibration was requested it sets ``CAL_RESTART``, and if MBIST was running
-  it sets ``BIST_ABORTED`` and leaves the memories undefined.
-* A fabric reset clears ``CTRL`` and the fabric sticky bits, and the datapath
-  keeps running.
+.. list-table::
+   :header-rows: 1
 
-With ``test_mode`` high the synchronizers are bypassed and the tester drives
-both resets directly.
+   * - Reset
+     - Release
+     - Effect alone
+   * - ``core_rst_n``
+     - asynchronous, through a synchronizer in the core domain, bounded
+       by 8.333 ns to that synchronizer with no hold check
+     - the datapath, sequencer and MBIST state are cleared and the core
+       returns to correction mode, memories are kept, and ``in_ready``
+       rises 2 to 20 core cycles after release
+   * - ``fab_rst_n``
+     - on a rising edge of ``fab_clk``, as AHB-Lite requires of
+       ``HRESETn``, with the bus's 8.3 ns input delay
+     - ``CTRL`` and the fabric sticky bits are cleared, ``ahb_irq`` falls,
+       and the datapath keeps running
 
-Bin stream
-----------
+The host waits for ``STATUS.CORE_READY`` after either reset before a core
+access. The core domain's clock must run for its release to take effect.
+With ``test_mode`` high the core synchronizer is bypassed and the tester
+drives both resets directly.
+
+Streams
+-------
 
 The channelizer must deliver bins in index order, 0 to 255 and then 0 again,
-and the block accepts at most one bin every two cycles. Bins out of order
-are not rejected. A restarted or repeated index can reach a partition that
-is still busy, and that bin is dropped and ``STATUS.SEQ_ERR`` is set. Mode
-changes and grid steps take effect only at an accepted bin 0, so the stream
-must pass bin 0 for them to happen. Every result appears 15 core cycles
-after its bin was accepted, and the integrator must take it in the cycle in
-which ``res_valid`` is high, since there is no backpressure.
+and the block accepts at most one bin every two cycles. A restarted or
+repeated index can reach a partition that is still busy, and that bin is
+dropped with ``STATUS.SEQ_ERR`` set. Mode changes and grid steps take effect
+only at an accepted bin 0. Every result appears 15 core cycles after its
+bin was accepted, and the integrator must take it in the cycle in which
+``res_valid`` is high, since there is no backpressure.
 
-Power
+Port budgets
+------------
+
+The chip must meet the external delays below, measured from the mean clock
+arrival at the block's sinks. Every input is driven as by ``sg13g2_buf_4``
+and every output loaded with 10 fF. Hold is checked with a minimum external
+delay of 0 ns on every port. The sign-off limits hold the ``in_*``,
+``res_*`` and ``ahb_*`` budgets in ``func`` and ``mbist``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - ``func``, ``mbist`` (ns)
+     - ``shift`` (ns)
+   * - ``in_valid``, ``in_data``
+     - in
+     - ``core_clk``
+     - 3.8
+     - 20.0
+   * - ``in_ready``
+     - out
+     - ``core_clk``
+     - 3.8
+     - 20.0
+   * - ``res_valid``, ``res_bin``, ``res_data``
+     - out
+     - ``core_clk``
+     - 3.3
+     - 20.0
+   * - ``ahb_*`` inputs, ``fab_rst_n``
+     - in
+     - ``fab_clk``
+     - 8.3
+     - 20.0
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_irq``
+     - out
+     - ``fab_clk``
+     - 8.3
+     - 20.0
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - in, out
+     - ``core_clk`` (``scan_clk`` in shift)
+     - 3.8
+     - 20.0
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - in, out
+     - ``fab_clk`` (``scan_clk`` in shift)
+     - 8.3
+     - 20.0
+   * - ``test_mode``, ``scan_en``
+     - in
+     - static
+     - held by case analysis
+     - held by case analysis
+   * - ``core_rst_n``
+     - in
+     - asynchronous
+     - at most 8.333 to its synchronizer
+     - 20.0
+
+Partition budgets
+-----------------
+
+Every partition input is registered at once inside ``corr`` and every output
+comes straight from a register, so each port path crosses the boundary once.
+The partition's constraints give every data port an external delay of 5.0 ns
+in ``func`` and ``mbist``, measured from the mean ``core_clk`` arrival at the
+partition's sinks. The partition therefore keeps 8.333 - 5.0 = 3.33 ns
+inside, and the top has 5.0 ns for its register and the crossing of the
+spine. In ``shift`` each side has half of the 40 ns scan period. The clock
+pin has an insertion budget in place of a delay. The top's tree reaches the
+partition pin within 2.3 ns and the partition's tree reaches its latest sink
+within 2.2 ns, 2.42 ns and 2.31 ns with the 5% late derate.
+
+The figures below come from ``make check-flat-timing`` run on commit
+a3c5d68 with the layouts then in ``build/``. It links the top's and the
+partition's sign-off netlists and parasitics (``build/signoff/brachium``,
+``build/signoff/corr``). An arrival is the
+latest time at which a signal reaches an input pin, or leaves an output pin,
+after the partition's mean clock at the slow corner. Each row gives the worst
+of the four partitions. Setup slack is at the slow corner and hold slack at
+the fast corner, both taken at the partition pins. Every scene passed.
+
+``bin_`` (``bin_valid``, ``bin_index``, ``bin_mode``, ``bin_sample``, inputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Outside (ns)
+     - Inside (ns)
+     - Flat arrival (ns)
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - ``func``, ``mbist``
+     - 5.0
+     - 3.33
+     - 3.694 (``u_corr3/bin_sample``)
+     - 3.230
+     - 0.311
+   * - ``shift``
+     - 20.0
+     - 20.0
+     - 3.687
+     - 34.897
+     - 0.311
+
+``hst_`` (``hst_valid``, ``hst_write``, ``hst_addr``, ``hst_wdata`` inputs,
+``hst_rdata`` output):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Outside (ns)
+     - Inside (ns)
+     - Flat arrival (ns)
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - ``func``, ``mbist``
+     - 5.0
+     - 3.33
+     - in 2.692 (``u_corr2/hst_wdata``), out 1.886 (``u_corr3/hst_rdata``)
+     - 4.137
+     - 0.353
+   * - ``shift``
+     - 20.0
+     - 20.0
+     - in 2.685, out 1.879
+     - 35.803
+     - 0.353
+
+``hst_rvalid`` drives nothing at the top, whose bridge takes ``hst_rdata`` a
+fixed 4 cycles after ``hst_valid``, so flat timing leaves it untimed.
+
+``bist_`` (``bist_en``, ``bist_valid``, ``bist_write``, ``bist_addr``,
+``bist_data``, ``bist_clear`` inputs, ``bist_fail`` output):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Outside (ns)
+     - Inside (ns)
+     - Flat arrival (ns)
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - ``func``, ``mbist``
+     - 5.0
+     - 3.33
+     - in 3.809 (``u_corr1/bist_write``), out 1.969 (``u_corr2/bist_fail``)
+     - 2.947
+     - 0.354
+   * - ``shift``
+     - 20.0
+     - 20.0
+     - in 3.802, out 1.962
+     - 34.614
+     - 0.354
+
+``out_`` (``out_valid``, ``out_bin``, ``out_data``, outputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Outside (ns)
+     - Inside (ns)
+     - Flat arrival (ns)
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - ``func``, ``mbist``
+     - 5.0
+     - 3.33
+     - 1.667 (``u_corr2/out_data``)
+     - 2.493
+     - 0.333
+   * - ``shift``
+     - 20.0
+     - 20.0
+     - 1.660
+     - 34.160
+     - 0.333
+
+``dump_`` (``dump_valid``, ``dump_addr``, ``dump_data``, outputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Outside (ns)
+     - Inside (ns)
+     - Flat arrival (ns)
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - ``func``, ``mbist``
+     - 5.0
+     - 3.33
+     - 2.525 (``u_corr2/dump_data``)
+     - 2.221
+     - 0.304
+   * - ``shift``
+     - 20.0
+     - 20.0
+     - 2.518
+     - 33.888
+     - 0.304
+
+``scan_`` (``scan_in`` inputs, ``scan_out`` outputs, three bits each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Outside (ns)
+     - Inside (ns)
+     - Flat arrival (ns)
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - ``func``, ``mbist``
+     - 5.0
+     - 3.33
+     - in 4.921 (``u_corr2/scan_in``), out 1.655 (``u_corr3/scan_out``)
+     - 1.410
+     - 0.240
+   * - ``shift``
+     - 20.0
+     - 20.0
+     - in 21.110 (``u_corr2/scan_in``), over the budget, out 1.648
+     - 16.896
+     - 0.250
+
+``test_mode`` and ``scan_en`` are static and held by case analysis in every
+mode, so they have no budget and are untimed.
+
+Clock (``core_clk`` pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Outside (ns)
+     - Inside (ns)
+     - Measured (ns)
+   * - ``func``, one tree for every mode
+     - 2.42 to the partition pin
+     - 2.31 to the latest sink
+     - 1.535 to the latest pin (``u_corr0``), 1.355 inside, 2.879 from the
+       ``core_clk`` port to the latest partition sink
+
+The clock figures come from ``make check-insertion`` on commit a3c5d68 with
+the same sign-off layouts, at the slow corner in ``func``. The four pins lie
+within 0.008 ns of each other.
+
+Reset (``core_rst_n`` input):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Outside (ns)
+     - Inside (ns)
+     - Flat arrival (ns)
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - ``func``, ``mbist``
+     - 5.0
+     - 3.33
+     - 3.064 (``u_corr2``)
+     - 3.013
+     - 1.129
+   * - ``shift``
+     - 20.0
+     - 20.0
+     - 24.411 (``u_corr2``), over the budget
+     - 13.207
+     - 1.539
+
+The budgets were set from the plan before the partition was laid out, with
+the same split for every data port, and flat timing agrees with them in
+``func`` and ``mbist``. Every port arrives within its outside budget and
+leaves within its inside budget there, and the latest, ``scan_in`` at
+4.921 ns, is a buffered wire from the top's port, which has 3.8 ns of input
+delay of its own. In ``shift`` two groups exceed the partition's 20 ns
+outside budget, and both still meet timing flat with more than 13 ns of
+slack. ``scan_in`` reaches the partition straight from the top's port
+through buffers, and the top's ``shift`` constraints already spend 20 ns
+outside the block, so the wire to the partition comes on top. In test mode
+``core_rst_n`` bypasses its synchronizer and reaches the partitions through
+the reset mux, so it too arrives 20 ns plus the top's path after the mean
+clock. The partition's ``shift`` budget for these two groups is therefore
+not what the flat design sees. It is kept, because the 40 ns scan period
+leaves the slack above.
+
+MBIST
 -----
-
-The block has one supply, 1.20 V nominal. Its TopMetal2 straps run across
-the whole width and end on a ring of TopMetal1 and TopMetal2 in the 25 um
-margin around its core. The ring's west and east sides are the VDD and VSS
-pins, and the chip's supply must be joined to both. No other supply
-connection is needed. The block meets a static IR drop of 3% per rail
-measured from the ring, and the chip's own drop up to the ring is outside
-that figure. Strap
-positions and net names are in the LEF view, and the power figures are in
-``runs/``.
-
-Test
-----
-
-``test_mode`` is static. It is low in functional operation and high for
-scan, where ``scan_clk`` replaces ``core_clk`` and ``fab_clk`` inside the
-block, the partition clock gates are held open and the reset synchronizers
-are bypassed. ``scan_en`` is high for shift and low for capture, and is low
-in functional operation.
-
-There are 16 chains of at most 750 flops each, shifted at up to 25 MHz. The
-RTL drives ``scan_out`` low, and the chains exist only in the stitched
-netlist, so test patterns are generated from the flat netlist with the scan
-map.
-
-MBIST from the host
--------------------
 
 MBIST tests all 20 macros in parallel in at most 6,000 core cycles (50 us)
 and can be started while bins flow. ``in_ready`` stays low for the whole
-run, so it is meant for test and bring-up rather than for observation time.
+run, so it is meant for test and bring-up.
 
 1. Write ``CMD`` (0x0008) with bit 2 (``BIST_START``) set. The write gets
    ERROR if ``STATUS.BIST_BUSY`` is set.
 2. Poll ``STATUS`` (0x0004) until ``BIST_DONE`` (bit 6) is set.
-3. Read ``BIST_FAIL`` (0x0010). Bit ``5*p + m`` belongs to partition ``p``
-   and macro ``m``: 0 the 64-bit matrix macro, 1 the 32-bit matrix macro,
-   2 ``cov0``, 3 ``cov1`` and 4 the partition's dump buffer. The BIST map
-   names the instance behind each bit.
+3. Read ``BIST_FAIL`` (0x0010). A set bit names a failing macro, as the
+   table below gives.
 4. Reload every matrix, because MBIST leaves every macro's contents
    undefined. The core is back in correction mode with ``STEP_PENDING``,
    ``DUMP_BUSY`` and ``DUMP_FULL`` clear, so the next calibration pass is a
@@ -241,3 +516,247 @@ run, so it is meant for test and bring-up rather than for observation time.
 
 If a core reset comes during a run, ``STATUS.BIST_ABORTED`` (bit 11) is set.
 Clear it by writing bit 11 of ``CLEAR`` (0x000C) and start the run again.
+
+The table is ``build/handoff/bist_map.tsv``, written by ``make bist-map``
+from the routed netlists and final layouts of both levels in ``build/`` at
+commit a3c5d68.
+The script takes each bit from the design. Inside the partition it follows
+each ``bist_fail`` output back through its sticky flag and comparator to the
+one macro whose read data reaches it. At the top it follows each partition's
+``bist_fail`` pin, and each dump buffer's own flag, forward through the MBIST
+result register and its synchronizers to the one ``ahb_hrdata`` bit that
+they reach. Every bit agrees with the rule ``5*p + m`` of the interface. The
+location is the lower-left corner of the macro's box in the block's
+coordinates, with a partition's placement and orientation applied to the
+macro's place inside it. Each row is checked by the bench run
+``mbist_fault`` (``design.json``), which plants a fault in one macro at a
+time and expects exactly that macro's bit in ``BIST_FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Instance
+     - Role
+     - Master
+     - x, y (um)
+     - Orientation
+   * - 0
+     - ``u_corr0/u_coef_store.u_matrix.u_macro``
+     - matrix store, low word (lanes 0 and 1)
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 29.760, 1500.660
+     - MX
+   * - 1
+     - ``u_corr0/u_coef_store.g_third_lane.u_matrix_lane2.u_macro``
+     - matrix store, high word (lane 2)
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 824.320, 1500.660
+     - MX
+   * - 2
+     - ``u_corr0/u_cov_acc.u_cov0.u_macro``
+     - covariance 0
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 29.760, 2142.730
+     - R0
+   * - 3
+     - ``u_corr0/u_cov_acc.u_cov1.u_macro``
+     - covariance 1
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 725.330, 2142.730
+     - R0
+   * - 4
+     - ``u_dump0.u_sram.u_macro``
+     - dump buffer of ``u_corr0``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 24.960, 1295.280
+     - R0
+   * - 5
+     - ``u_corr1/u_coef_store.u_matrix.u_macro``
+     - matrix store, low word (lanes 0 and 1)
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2762.720, 1500.660
+     - R180
+   * - 6
+     - ``u_corr1/u_coef_store.g_third_lane.u_matrix_lane2.u_macro``
+     - matrix store, high word (lane 2)
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 2336.000, 1500.660
+     - R180
+   * - 7
+     - ``u_corr1/u_cov_acc.u_cov0.u_macro``
+     - covariance 0
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 2861.710, 2142.730
+     - MY
+   * - 8
+     - ``u_corr1/u_cov_acc.u_cov1.u_macro``
+     - covariance 1
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 2166.140, 2142.730
+     - MY
+   * - 9
+     - ``u_dump1.u_sram.u_macro``
+     - dump buffer of ``u_corr1``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2767.200, 1295.280
+     - R0
+   * - 10
+     - ``u_corr2/u_coef_store.u_matrix.u_macro``
+     - matrix store, low word (lanes 0 and 1)
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 29.760, 700.740
+     - R0
+   * - 11
+     - ``u_corr2/u_coef_store.g_third_lane.u_matrix_lane2.u_macro``
+     - matrix store, high word (lane 2)
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 824.320, 700.740
+     - R0
+   * - 12
+     - ``u_corr2/u_cov_acc.u_cov0.u_macro``
+     - covariance 0
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 29.760, 30.240
+     - MX
+   * - 13
+     - ``u_corr2/u_cov_acc.u_cov1.u_macro``
+     - covariance 1
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 725.330, 30.240
+     - MX
+   * - 14
+     - ``u_dump2.u_sram.u_macro``
+     - dump buffer of ``u_corr2``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 24.960, 905.940
+     - MX
+   * - 15
+     - ``u_corr3/u_coef_store.u_matrix.u_macro``
+     - matrix store, low word (lanes 0 and 1)
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2762.720, 700.740
+     - MY
+   * - 16
+     - ``u_corr3/u_coef_store.g_third_lane.u_matrix_lane2.u_macro``
+     - matrix store, high word (lane 2)
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 2336.000, 700.740
+     - MY
+   * - 17
+     - ``u_corr3/u_cov_acc.u_cov0.u_macro``
+     - covariance 0
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 2861.710, 30.240
+     - R180
+   * - 18
+     - ``u_corr3/u_cov_acc.u_cov1.u_macro``
+     - covariance 1
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 2166.140, 30.240
+     - R180
+   * - 19
+     - ``u_dump3.u_sram.u_macro``
+     - dump buffer of ``u_corr3``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2767.200, 905.940
+     - MX
+
+Scan
+----
+
+The block has 16 scan chains, shifted at up to 25 MHz on ``scan_clk``.
+Chains 0 to 11 run through the partitions, three each, from the top's
+``scan_in`` port through buffers to the partition's own chain and back to
+the matching ``scan_out`` port. Chains 12 to 15 are the top's own. The RTL
+drives ``scan_out`` low, and the chains exist only in the stitched netlist,
+so test patterns are generated from the flat netlist with the scan map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Path
+     - Clock domain
+     - Length (flops)
+   * - 0, 1, 2
+     - ``u_corr0`` chains 0, 1, 2
+     - core
+     - 613, 615, 615
+   * - 3, 4, 5
+     - ``u_corr1`` chains 0, 1, 2
+     - core
+     - 613, 615, 615
+   * - 6, 7, 8
+     - ``u_corr2`` chains 0, 1, 2
+     - core
+     - 613, 615, 615
+   * - 9, 10, 11
+     - ``u_corr3`` chains 0, 1, 2
+     - core
+     - 613, 615, 615
+   * - 12, 13, 14
+     - top
+     - core
+     - 395, 396, 396
+   * - 15
+     - top
+     - fabric
+     - 210
+
+The lengths come from the scan maps that the stitching stage of each level
+wrote in ``build/`` at commit a3c5d68 (``build/corr/scan_map.tsv``,
+``build/brachium/scan_map.tsv``), 8,769 flops in all.
+``build/handoff/scan_map.tsv``, written by ``make scan-map``, lists every
+chain at the top's ports with its clock domain and length, followed by every
+flop in shift order, position 0 being the flop next to ``scan_in``. A
+partition's flops are named through their instance (``u_corr1/...``).
+``make scan-map`` checks every link of the map against the routed netlists of
+both levels and fails if one differs.
+
+A scan test runs as follows.
+
+1. Hold ``core_rst_n`` and ``fab_rst_n`` low, then raise ``test_mode``.
+   ``test_mode`` changes only while both resets are low.
+2. Raise both resets before the first shift, because the scan flops have
+   asynchronous resets that would clear the chains. In test mode the resets
+   reach the registers directly and take effect at the next ``scan_clk``
+   edge.
+3. Raise ``scan_en`` and apply as many ``scan_clk`` cycles as the longest
+   chain to load the chains (615 cycles).
+4. Lower ``scan_en`` for the capture cycles, then raise it again to unload
+   while the next pattern loads.
+5. Leave test mode with both resets low. The block then starts as after a
+   power-up reset.
+
+In test mode every macro enable is held low, so no shift or capture cycle
+reads or writes a macro and the matrix and dump contents are kept. Macro
+outputs are undefined in capture and must be masked.
+
+Hand-off
+--------
+
+``make handoff`` builds the views for the chip into ``build/handoff`` from
+the final databases of both levels and the sign-off parasitics, runs flat
+timing for the full reports and writes a manifest (``MANIFEST.tsv``) of what
+it holds. ``make bist-map`` and ``make scan-map`` add the BIST
+and scan maps to the same folder. The hand-off target clears the folder
+first, so the maps are made after it. The block's sign-off state is given
+in the README.
+
+Known limits
+------------
+
+* The merged GDS joins cells by name, and two of the kit's SRAMs ship
+  different layouts under the same sub-cell names, so the merged GDS holds
+  the union of both. The merge must read each macro's GDS into a layout of
+  its own before the GDS is handed over.
+* The top's global route leaves 5 gcell edges over capacity at the north
+  channel's mouth. Detailed routing is clean.
+* DRC density rules were not run, and the kit's SRAMs are black boxes in DRC
+  and LVS.
+* No whole sign-off run of the top has yet followed the partition's latest
+  run, so the block is not signed off at both levels in one pass.
+* In ``shift``, ``scan_in`` and ``core_rst_n`` exceed the partition's 20 ns
+  outside budget at the partition pins and meet timing only flat (see
+  Partition budgets).
