@@ -17,7 +17,7 @@ CORR_SETTINGS = flow/corr/settings.tcl tools/tools.mk
 
 export BUILD_DIR = $(CORR)
 
-.PHONY: all synth-corr synth-brachium floorplan-corr place-corr views-corr lanes ci-flow picture-corr clean FORCE
+.PHONY: all synth-corr synth-brachium floorplan-corr place-corr lanes ci-flow picture-corr clean FORCE
 
 all: place-corr
 
@@ -124,18 +124,6 @@ $(CORR)/%_equiv.txt: $(CORR)/%_equiv.inputs
 	$(EQUIV) $(CORR)/equiv $(CORR)/$*.v 2>&1 | tee $(CORR)/$*_equiv.log
 	cp $(CORR)/$*_equiv.log $@
 
-# views of the placed partition, one corner a session
-VIEW_CORNERS = slow typ fast
-views-corr: $(foreach corner,$(VIEW_CORNERS),$(CORR)/corr_$(corner).lib) $(CORR)/corr.lef
-
-$(CORR)/views.inputs: $(CORR)/place.odb $(CORR_SDC) $(CORR_SETTINGS) flow/corr/views.tcl FORCE
-	$(hash_inputs)
-
-$(CORR)/corr_%.lib: $(CORR)/views.inputs
-	VIEW_CORNER=$* $(PNR) flow/corr/views.tcl 2>&1 | tee $(CORR)/views_$*.log
-
-$(CORR)/corr.lef: $(CORR)/corr_slow.lib
-
 # what CI runs: the partition through global placement with its checks, then
 # the equivalence of that netlist with the RTL
 ci-flow: $(CORR)/global_report.txt $(CORR)/global_equiv.txt
@@ -146,15 +134,19 @@ clean::
 # both levels from their sources to GDS, the sign-off command on each, then
 # the project's own checks; every step runs, and the target fails if any did
 OWN_CHECKS = check-floorplan check-macro-paths check-insertion check-flat-timing \
-	check-ir-split check-scan-shift check-xprop check-idle-power
+	check-ir-split check-scan-shift check-xprop check-idle-power check-gds-tree
+
+# SIGNOFF_FLAGS="--release --record" for a release run
+SIGNOFF_FLAGS =
 
 .PHONY: signoff checks
 signoff:
 	-$(MAKE) gds-corr views-corr-final
-	-signoff run signoff/corr.toml --out $(BUILD)/signoff/corr
+	-signoff run signoff/corr.toml --out $(BUILD)/signoff/corr $(SIGNOFF_FLAGS)
 	-$(MAKE) gds-brachium
-	-signoff run signoff/brachium.toml --out $(BUILD)/signoff/brachium
+	-signoff run signoff/brachium.toml --out $(BUILD)/signoff/brachium $(SIGNOFF_FLAGS)
 	-$(MAKE) -k checks
+	-$(MAKE) handoff
 	python3 scripts/signoff_status.py $(BUILD)
 
 checks:
@@ -189,3 +181,6 @@ FORCE:
 -include flow/corr/backend.mk
 -include flow/brachium/backend.mk
 -include scripts/checks.mk
+-include scripts/gds_checks.mk
+-include scripts/maps.mk
+-include scripts/handoff.mk

@@ -440,4 +440,57 @@ if {[info exists ::env(CHECK_PATHS)]} {
   }
 }
 
+# full reports for the hand-off, one file a kind
+proc report_file {name} {
+  set file [file join $::env(CHECK_REPORTS) ${::mode}_${::corner}_$name.rpt]
+  set channel [open $file w]
+  puts $channel "$::mode at $::corner: $::top_netlist with $::corr_netlist, parasitics $::top_spef and $::corr_spef"
+  close $channel
+  return $file
+}
+
+if {[info exists ::env(CHECK_REPORTS)] && $::env(CHECK_REPORTS) ne ""} {
+  attempt reports {
+    file mkdir $::env(CHECK_REPORTS)
+    set report [report_file setup]
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 3 >> $report
+    set report [report_file hold]
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 3 >> $report
+    set report [report_file recovery_removal]
+    report_checks -path_delay max -path_group asynchronous -group_path_count 10 -format full_clock_expanded \
+      -digits 3 >> $report
+    report_checks -path_delay min -path_group asynchronous -group_path_count 10 -format full_clock_expanded \
+      -digits 3 >> $report
+
+    # the gates' enables are setup and hold checks of the cells themselves,
+    # in their clock's group
+    set gate_pins {}
+    foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp*" *] {
+      foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+        if {![sta::is_clock $pin]} {
+          lappend gate_pins $pin
+        }
+      }
+    }
+    set report [report_file gating]
+    set channel [open $report a]
+    puts $channel "[llength $gate_pins] enable pins of integrated clock gates"
+    close $channel
+    if {[llength $gate_pins]} {
+      report_checks -path_delay max -to $gate_pins -group_path_count 10 -endpoint_path_count 1 \
+        -format full_clock_expanded -digits 3 >> $report
+      report_checks -path_delay min -to $gate_pins -group_path_count 10 -endpoint_path_count 1 \
+        -format full_clock_expanded -digits 3 >> $report
+    }
+
+    set report [report_file check_types]
+    report_check_types -max_delay -min_delay -recovery -removal -clock_gating_setup -clock_gating_hold \
+      -max_slew -max_capacitance -max_fanout -min_pulse_width -digits 3 >> $report
+    report_check_types -violators -verbose -max_delay -min_delay -recovery -removal \
+      -clock_gating_setup -clock_gating_hold -digits 3 >> $report
+  }
+}
+
 finish

@@ -35,10 +35,11 @@ step function-brachium signoff run signoff/brachium.toml --only "$SIGNOFF_FUNCTI
 step flow-corr make ci-flow
 step early-corr signoff run signoff/corr.toml --early build/corr/global.def --out build/signoff/ci_corr_early
 
-# top synthesis, its early constraint check, and both levels placed
+# top synthesis, its early constraint check, and both levels placed; the
+# top is placed against the routed partition's views, its only views
 step synth-brachium make synth-brachium
 step early-brachium signoff run signoff/brachium.toml --early build/brachium/synth.v --out build/signoff/ci_brachium_early
-step place make place-corr views-corr place-brachium
+step place make place-corr views-corr-final place-brachium
 
 # floorplan and scan targets on the placed levels, and the checker's own
 # failure on bad inputs

@@ -67,14 +67,18 @@ FLAT_SCENES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mo
 
 FLAT_LOGS = $(foreach scene,$(FLAT_SCENES),$(CHECKS)/flat_timing/$(scene).log)
 
+# full reports of every scene for the hand-off
+FLAT_REPORTS = $(BUILD)/handoff/timing
+
 # each scene keeps its log whatever its verdict, which the summary reads
 scene_mode = $(word 1,$(subst _, ,$(1)))
 scene_corner = $(word 2,$(subst _, ,$(1)))
 
 $(CHECKS)/flat_timing/%.log: FORCE
 	@mkdir -p $(@D)
+	@rm -f $(FLAT_REPORTS)/$*_*.rpt
 	@CHECK_MODE=$(call scene_mode,$*) CHECK_CORNER=$(call scene_corner,$*) $(call layout_inputs,$(call scene_corner,$*)) \
-		CHECK_PATHS=$(@D)/$*_paths.rpt $(CHECK_STA) scripts/flat_timing.tcl > $@ 2>&1 || true
+		CHECK_PATHS=$(@D)/$*_paths.rpt CHECK_REPORTS=$(FLAT_REPORTS) $(CHECK_STA) scripts/flat_timing.tcl > $@ 2>&1 || true
 
 check-flat-timing: $(estimated_spefs)
 	@$(MAKE) --no-print-directory -j$(CHECK_JOBS) $(FLAT_LOGS)

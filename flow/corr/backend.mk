@@ -29,8 +29,9 @@ $(CORR)/final.odb $(CORR)/final.def $(CORR)/final.gds &: $(CORR)/final.inputs
 $(CORR)/final.png: $(CORR)/final.def flow/corr/picture.tcl
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/corr/picture.tcl 2>&1 | tee $(CORR)/picture_final.log
 
-# views of the routed partition for the top, one corner a session; they
-# take the place of those from placement
+# views of the routed partition for the top, one corner a session; the
+# partition has no other views
+VIEW_CORNERS = slow typ fast
 views-corr-final: $(foreach corner,$(VIEW_CORNERS),$(CORR)/views_final_$(corner).log)
 
 $(CORR)/views_final.inputs: $(CORR)/final.odb $(CORR_SDC) $(CORR_SETTINGS) flow/corr/views.tcl FORCE

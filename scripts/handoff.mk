@@ -1,0 +1,103 @@
+# views for chip integration, built afresh from the final databases of both
+# levels and from the sign-off run's parasitics
+HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_JOBS = 4
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func mbist shift
+HANDOFF_RC_CORNERS = slow fast
+HANDOFF_LEVELS = corr brachium
+
+# The merged GDS must keep each SRAM's own layout. Name the check that
+# proves it here (check-gds-tree) once the GDS checks provide it; while this
+# is empty, the manifest says the GDS tree went unchecked.
+HANDOFF_GDS_CHECK =
+
+# sign-off extracts one RC model and scales its capacitance per corner
+signoff_rc_name = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
+
+HANDOFF_FILES = \
+	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/gds/$(level).gds $(HANDOFF)/lef/$(level).lef) \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(level)_$(corner).lib)) \
+	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/netlist/$(level).v) $(HANDOFF)/netlist/brachium_flat.v \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_RC_CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef)) \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc))
+
+HANDOFF_LINKS = $(foreach corner,$(HANDOFF_RC_CORNERS),$(HANDOFF_WORK)/link_$(corner).log)
+
+# run a session into its log, and show the log's end if it fails
+define logged
+$(1) > $(2) 2>&1 || { tail -n 25 $(2); exit 1; }
+endef
+
+.PHONY: handoff handoff-files
+
+# Nothing of the flow is a prerequisite, so that the hand-off can't start a
+# layout run; a missing database fails the copy or the session instead.
+handoff: $(HANDOFF_GDS_CHECK)
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-files
+	$(MAKE) --no-print-directory bist-map scan-map
+	$(MAKE) --no-print-directory check-flat-timing FLAT_REPORTS=$(HANDOFF)/timing
+	python3 scripts/handoff/manifest.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --build $(BUILD) \
+		--flat-summary $(CHECKS)/flat_timing.rpt --gds-check "$(HANDOFF_GDS_CHECK)"
+	@echo "handoff: $(HANDOFF)/MANIFEST.tsv"
+
+handoff-files: $(HANDOFF_FILES) $(HANDOFF_LINKS)
+
+# layout
+$(HANDOFF)/gds/%.gds:
+	@mkdir -p $(@D)
+	cp $(BUILD)/$*/final.gds $@
+
+$(HANDOFF)/lef/corr.lef:
+	@mkdir -p $(@D)
+	cp $(CORR)/corr.lef $@
+
+$(HANDOFF)/lef/brachium.lef: $(HANDOFF)/lib/brachium_slow.lib
+	cp $(HANDOFF_WORK)/views/brachium.lef $@
+
+# timing models, one corner a session
+$(HANDOFF)/lib/brachium_%.lib:
+	@mkdir -p $(@D) $(HANDOFF_WORK)/views
+	@$(call logged,VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_WORK)/views $(PNR) flow/brachium/views.tcl,$(HANDOFF_WORK)/views_$*.log)
+	python3 scripts/handoff/liberty_note.py --level brachium --corner $* $(HANDOFF_WORK)/views/brachium_$*.lib $@
+
+$(HANDOFF)/lib/corr_%.lib:
+	@mkdir -p $(@D)
+	python3 scripts/handoff/liberty_note.py --level corr --corner $* $(CORR)/corr_$*.lib $@
+
+# netlists without fill, and both levels in one file
+$(HANDOFF)/netlist/brachium_flat.v: $(HANDOFF)/netlist/corr.v $(HANDOFF)/netlist/brachium.v
+	cat $^ > $@
+
+$(HANDOFF)/netlist/%.v:
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	@$(call logged,NETLIST_LEVEL=$* NETLIST_OUT=$@ $(PNR) scripts/handoff/netlist.tcl,$(HANDOFF_WORK)/netlist_$*.log)
+
+# sign-off's parasitics, named for a flat read
+handoff_level = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+
+$(HANDOFF)/spef/%.spef:
+	@mkdir -p $(@D)
+	cp $(BUILD)/signoff/$(call handoff_level,$*)/parasitics/$(call signoff_rc_name,$(call handoff_corner,$*)).spef $@
+
+# constraints with the port budgets' reference registers written out, each
+# read back in a session of its own
+$(HANDOFF)/sdc/%.sdc:
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	@$(call logged,SDC_LEVEL=$(call handoff_level,$*) SDC_MODE=$(call handoff_corner,$*) SDC_STEP=resolve \
+		SDC_OUT=$(HANDOFF_WORK)/$*.sdc SDC_CORR_VIEWS=$(CORR) $(PNR) scripts/handoff/sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log)
+	@$(call logged,SDC_LEVEL=$(call handoff_level,$*) SDC_MODE=$(call handoff_corner,$*) SDC_STEP=verify \
+		SDC_OUT=$(HANDOFF_WORK)/$*.sdc SDC_CORR_VIEWS=$(CORR) $(PNR) scripts/handoff/sdc.tcl,$(HANDOFF_WORK)/sdc_$*_verify.log)
+	@grep -h '^PASS' $(HANDOFF_WORK)/sdc_$*.log $(HANDOFF_WORK)/sdc_$*_verify.log
+	cp $(HANDOFF_WORK)/$*.sdc $@
+
+# the flat netlist links with the kit's views alone and takes the parasitics
+$(HANDOFF_WORK)/link_%.log: $(HANDOFF)/netlist/brachium_flat.v $(HANDOFF)/spef/corr_%.spef $(HANDOFF)/spef/brachium_%.spef
+	@$(call logged,LINK_NETLIST=$< LINK_CORNER=$* LINK_SPEF_DIR=$(HANDOFF)/spef \
+		$(CHECK_STA) scripts/handoff/link.tcl,$@.new)
+	@grep -E '^(PASS|FAIL)' $@.new
+	@mv $@.new $@

@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import hashlib
+import os
+import re
+import subprocess
+
+# what made each file and from what, first match wins
+ORIGINS = [
+    ("gds/brachium.gds", "gds-brachium", "build/brachium/final.gds, the top with the four partitions and the 20 SRAMs merged"),
+    ("gds/corr.gds", "gds-corr", "build/corr/final.gds"),
+    ("lef/brachium.lef", "handoff (flow/brachium/views.tcl, slow session)", "build/brachium/final.odb"),
+    ("lef/corr.lef", "views-corr-final", "build/corr/corr.lef, from build/corr/final.odb"),
+    ("lib/brachium_*.lib", "handoff (flow/brachium/views.tcl, one corner a session)", "build/brachium/final.odb, final.spef and build/corr/corr_CORNER.lib"),
+    ("lib/corr_*.lib", "views-corr-final", "build/corr/corr_CORNER.lib, from build/corr/final.odb"),
+    ("netlist/brachium_flat.v", "handoff", "netlist/corr.v then netlist/brachium.v, module corr defined once"),
+    ("netlist/*.v", "handoff (scripts/handoff/netlist.tcl)", "build/LEVEL/final.odb, written without fill cells"),
+    ("spef/*.spef", "signoff", "build/signoff/LEVEL/parasitics/CORNER.spef, sign-off's extraction, copied unchanged"),
+    ("sdc/*.sdc", "handoff (scripts/handoff/sdc.tcl)", "constraints/LEVEL/MODE.sdc with its sourced files inlined and the port budgets' reference registers resolved on build/LEVEL/final.odb"),
+    ("timing/*.rpt", "check-flat-timing", "scripts/flat_timing.tcl on sign-off's netlists and parasitics"),
+    ("bist_map.tsv", "bist-map (scripts/bist_map.py)", "build/LEVEL/final.v and final.def of both levels"),
+    ("scan_map.tsv", "scan-map (scripts/scan_map.py)", "build/corr/scan_map.tsv and build/brachium/scan_map.tsv, checked against the routed netlists"),
+]
+SIGNOFF_RC = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def git(*words):
+    return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
+
+
+def origin(relative):
+    for pattern, made_by, source in ORIGINS:
+        if fnmatch.fnmatch(relative, pattern):
+            name = os.path.splitext(os.path.basename(relative))[0]
+            level, _, rest = name.partition("_")
+            source = source.replace("LEVEL", level).replace("MODE", rest)
+            source = source.replace("CORNER.spef", SIGNOFF_RC.get(rest, rest) + ".spef").replace("CORNER", rest)
+            return made_by, source
+    return "handoff", ""
+
+
+def estimate(path, relative):
+    if not relative.startswith("lib/"):
+        return "no"
+    with open(path) as handle:
+        header = handle.read(4096)
+    match = re.search(r'comment\s*:\s*"[^"]*\(([^)]*)\)', header)
+    if match is None:
+        return "unknown: no comment"
+    return "no" if match.group(1) == "characterized" else "yes: " + match.group(1)
+
+
+# whether a stage's recorded input hashes still match the files
+def stage_state(build, inputs):
+    path = os.path.join(build, inputs)
+    if not os.path.exists(path):
+        return f"{inputs}: missing"
+    result = subprocess.run(["sha256sum", "--quiet", "-c", path], capture_output=True, text=True)
+    if result.returncode == 0:
+        return f"{inputs}: inputs unchanged since the stage ran"
+    changed = [line.split(":")[0] for line in result.stdout.splitlines() if line.endswith("FAILED")]
+    return f"{inputs}: inputs changed since the stage ran ({', '.join(changed) or 'unreadable'})"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--handoff", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--flat-summary", required=True)
+    parser.add_argument("--gds-check", default="")
+    args = parser.parse_args()
+
+    commit = git("rev-parse", "HEAD")
+    changed = [line.split()[-1] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
+    worktree = "clean" if not changed else "modified: " + ", ".join(changed)
+
+    lines = [
+        "# Brachium-2SB hand-off",
+        f"# commit\t{commit}",
+        f"# worktree\t{worktree}",
+        "# gds tree\t" + (f"{args.gds_check} passed before the build" if args.gds_check.strip()
+                          else "not checked: no check of each SRAM keeping its own layout was named (HANDOFF_GDS_CHECK)"),
+    ]
+    for inputs in ["corr/final.inputs", "corr/views_final.inputs", "brachium/final.inputs"]:
+        lines.append(f"# database\t{stage_state(args.build, inputs)}")
+    lines += [
+        "# spef\tsign-off's extraction of each level's final layout (one RC model, capacitance scaled per corner),"
+        " copied; read the partition's with read_spef -path u_corr0 to u_corr3",
+        "# sdc\tresolved copies: sourced files inlined, each at_mean_arrival call replaced by the reference register"
+        " it found on the routed level; clocks must be propagated; each copy read back to the same worst slacks",
+        "# liberty\tone corner a session, from func constraints without driving cells; see each file's comment",
+    ]
+    for name in sorted(os.listdir(args.work)):
+        if re.match(r"link_\w+\.log$", name):
+            with open(os.path.join(args.work, name)) as handle:
+                lines += [f"# link\t{line.strip()}" for line in handle if re.match(r"^(PASS|FAIL)", line)]
+    with open(args.flat_summary) as handle:
+        lines += [f"# flat timing\t{line.strip()}" for line in handle if line.startswith("flat_timing")]
+    lines.append("file\tbytes\tsha256\tmade by\tfrom\testimate")
+
+    for root, _, files in sorted(os.walk(args.handoff)):
+        for name in sorted(files):
+            path = os.path.join(root, name)
+            relative = os.path.relpath(path, args.handoff)
+            if relative == "MANIFEST.tsv":
+                continue
+            made_by, source = origin(relative)
+            lines.append("\t".join([relative, str(os.path.getsize(path)), digest(path), made_by, source,
+                                    estimate(path, relative)]))
+
+    with open(os.path.join(args.handoff, "MANIFEST.tsv"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
