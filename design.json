@@ -62,6 +62,7 @@
     "top": "brachium_tb",
     "files": [
       "model/brachium_model.sv",
+      "tb/sram_fault_pkg.sv",
       "tb/brachium_tb.sv"
     ],
     "inc": [],
@@ -75,7 +76,8 @@
       "+test=mbist +seed=5",
       "+test=core_reset +seed=6",
       "+test=fab_reset +seed=7",
-      "+test=sequence +seed=8"
+      "+test=sequence +seed=8",
+      "+test=mbist_fault +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

@@ -45,6 +45,7 @@
       "rtl/top/out_merge.v",
       "rtl/top/rst_ctrl.v",
       "model/brachium_model.sv",
+      "tb/sram_fault_pkg.sv",
       "tb/brachium_tb.sv"
     ],
     "inc": [],
@@ -59,7 +60,8 @@
       "+test=mbist +seed=5",
       "+test=core_reset +seed=6",
       "+test=fab_reset +seed=7",
-      "+test=sequence +seed=8"
+      "+test=sequence +seed=8",
+      "+test=mbist_fault +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

@@ -632,6 +632,30 @@ Where requests meet
    * - a sticky bit set and cleared in the same cycle
      - the bit stays set
 
+Test mode
+---------
+
+``test_mode`` is static. It changes only while ``core_rst_n`` and
+``fab_rst_n`` are both low, and scan patterns are applied with it high. In
+test mode ``scan_en`` high shifts the chains and ``scan_en`` low captures.
+The design then behaves as follows in both states of ``scan_en``:
+
+* ``scan_clk`` clocks the core and fabric domains in place of ``core_clk``
+  and ``fab_clk``, which are ignored.
+* Every partition clock and every gated register clock of the top gives an
+  edge on every rising edge of ``scan_clk``, whatever the clock enables hold.
+* ``core_rst_n`` reaches the core registers directly, without its
+  synchronizer, so its release takes effect at the next ``scan_clk`` edge.
+  ``fab_rst_n`` reaches the fabric registers directly in every mode.
+* Every memory enable of every macro, on the functional and the BIST port,
+  is held low. No shift or capture cycle writes or reads a macro, so matrix
+  and dump contents are kept through test mode, a matrix write in test mode
+  changes nothing, and read data is undefined.
+
+Results and register values in test mode are undefined. Test mode is left
+with both resets asserted, and the design then starts as after a power-up
+reset with its memory contents kept.
+
 Partition ports
 ---------------
 
@@ -778,3 +802,16 @@ slot in six consecutive cycles, starting two cycles after its ``bin_valid``.
 In calibration mode lanes 0 and 1 form the covariance products over 8
 cycles. The covariance memories are written on port A and read on port B, in
 function and in BIST alike.
+
+The partition clock is gated at the core root by the top. A bin dealt to
+partition ``p`` at its transfer edge ``n`` makes the partition's clock give
+every rising edge from ``n + 1`` to ``n + 15``. The pipeline uses exactly
+these edges, from the bin capture at ``n + 1`` to the return of
+``out_valid`` to zero at ``n + 15``, and the covariance writes of a
+calibration-mode bin fall within them. The clock may give edge ``n + 16``
+as well, and it gives no later edge when no other bin has been dealt to
+that partition. The clock also runs during a matrix access to the
+partition, while MBIST runs, while the core reset is asserted and for 16
+core cycles after its synchronized release, and on every edge in test mode.
+A stopped partition loses nothing, because its registers and macros hold
+their values between edges.

@@ -47,6 +47,38 @@ The bench consists of these parts:
 Each run draws its stimulus from its own generator, seeded by ``+seed``, so
 a run repeats exactly in any simulator.
 
+Memory models
+-------------
+
+The three SRAM masters are simulated by the project's own models
+(``tb/sram/``), which have the kit models' pins and cycle behaviour: a
+read or write on the rising edge of the selected port's clock, the BIST pins
+taking over while ``*_BIST_EN`` is high, a bit mask on writes and the read
+register holding its value while the port is not read. The sign-off
+configurations name them as the macros' models, so they stand in the RTL
+runs, on the netlists and under mutation alike.
+
+Each model finds its fail-register number ``5*p + m`` from its own instance
+path, by the partition or dump buffer instance and the wrapper instance in
+it, which survive the escaped names of a flattened netlist. Through the
+package ``sram_fault_pkg`` (``tb/sram_fault_pkg.sv``) the bench plants one
+fault in one macro, and every model counts the rising edges at its clock
+pin. The bench reads those counts to judge the partition clocks, and never
+refers to an instance inside ``dut``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Fault
+     - Effect
+   * - stuck-at
+     - one bit of one word reads as 0 or 1
+   * - coupling
+     - a write to one word sets one bit of another word to 0 or 1
+   * - address decoder
+     - a write to one word also writes another word
+
 Checks
 ------
 
@@ -84,6 +116,15 @@ Checks
      - Low while ``fab_rst_n`` is low or ``IRQ_EN`` is clear, and equal to
        ``DUMP_FULL`` while ``IRQ_EN`` is set and ``DUMP_FULL`` has not
        changed within the status window.
+   * - ``ahb_hrdata`` of ``BIST_FAIL``
+     - Exactly the bit of the faulted macro after a run with a fault, and
+       zero after a run without one.
+   * - partition clocks
+     - For a bin dealt at edge ``n``, an edge at every edge from ``n + 1``
+       to ``n + 15``, and no edge later than 16 after the last bin dealt to
+       the partition unless a core access, MBIST or a core reset lies
+       within the 40 core cycles before. Each dump buffer's clock gives one
+       edge in every core cycle.
    * - ``scan_out``
      - Not checked, because the netlists carry stitched chains.
 
@@ -158,9 +199,11 @@ with an error. A watchdog ends a run that does not finish in its time.
      - Bin stream, Arithmetic (correction), R1
    * - ``idle``
      - A partial matrix load, then 3,000 core cycles with the clocks running
-       and no bins or bus traffic.
-     - ``in_ready`` high, results zero, ``STATUS``.
-     - power window
+       and no bins or bus traffic, then 12 bins each after a gap of 20 to 60
+       cycles.
+     - ``in_ready`` high, results zero, ``STATUS``, every partition clock
+       stopped in the gaps and restarted for each bin.
+     - power window, partition clocks
    * - ``calib``
      - Fresh, accumulate and dump passes over full spectra, a full dump read
        during an accumulate pass, a dump pass stalled by ``HOLD`` at bin 100
@@ -226,6 +269,14 @@ with an error. A watchdog ends a run that does not finish in its time.
      - Every drop against the model, every delivered result at 15 cycles,
        ``SEQ_ERR``, the sums after the random part through a dump.
      - Dealing and sequence check, R7, S2
+   * - ``mbist_fault``
+     - 20 MBIST runs with one fault planted in a different macro each time,
+       in random order, with stuck-at faults of both values, coupling and
+       address decoder faults at random words and bits, then an MBIST with
+       no fault and a short stream after a reload.
+     - ``BIST_FAIL`` equal to the faulted macro's bit alone, ``BIST_DONE``,
+       ``BIST_FAIL`` zero after the run without a fault.
+     - MBIST, ``BIST_FAIL``
 
 The runs and their seeds are listed in the design description
 (``design.json``).
@@ -265,12 +316,13 @@ Not checked
 -----------
 
 The bench does not check ``scan_out`` or any behaviour with ``test_mode``
-high. The third condition on matrix access (a correction-mode bin reading
-the store in the cycle of the access) is not aimed at cycle by cycle. The
+high. Test mode is clocked by ``scan_clk``, and the design description gives
+``scan_clk`` no period, which allows no run to toggle it. The third
+condition on matrix access (a correction-mode bin reading the store in the
+cycle of the access) is not aimed at cycle by cycle. The
 bench never places a grid step, a ``CTRL.CAL`` change or a ``DUMP_CLEAR``
 next to the event it races with, so the same-cycle outcomes of those pairs
-are not tested. ``BIST_FAIL`` before the first MBIST run and under a fault
-is not checked.
+are not tested. ``BIST_FAIL`` before the first MBIST run is not checked.
 
 Mutants that survive
 --------------------
@@ -297,20 +349,19 @@ so no test can catch them without reaching inside the design.
      - While the core half counts towards ``CORE_READY``, the fabric half
        already sees ``CORE_READY`` low and holds its request toggle at 0, so
        ``req_seen`` keeps the same value with or without the mutant.
-   * - coefficient store and covariance read enables held on
+   * - coefficient store and covariance read enables held on, matrix
+       reads issued for the unused words 6 and 7 of a slot
      - The extra reads fall inside a bin's own busy window, where host
        matrix access is refused, and their data is never used.
-   * - partition clock run count, bit 1 stuck at 1
-     - The count can then never reach zero, so the partition clock runs
-       longer than it needs to. Results are unchanged and only power rises.
    * - MBIST data background inverted
-     - March C- passes with either background, and the memories are
-       undefined after a run.
-   * - BIST address bit inverted, ``BIST_MEN`` held on, a ``BIST_FAIL`` bit
-       stuck at 0
-     - The address change is a one-to-one mapping that March C- passes, an
-       enabled memory in a march is harmless, and no memory fails in the
-       simulation.
+     - March C- passes a good memory and finds each planted fault with
+       either background, and the memories are undefined after a run.
+   * - BIST address bit inverted, ``BIST_MEN`` held on
+     - The address change is a one-to-one mapping, under which March C-
+       passes a good memory and still finds each planted fault. A BIST
+       memory enable acts only while ``*_BIST_EN`` is high and together with
+       a read or write enable, which the march gives only with an
+       operation.
    * - valid flags that are never reset (partition input, result and BIST
        port registers)
      - The partition clocks run while ``core_rst_n`` is low, so these flags
@@ -323,4 +374,5 @@ so no test can catch them without reaching inside the design.
        reloads the sums and no result ends. Every bin reloads its sums at
        step 0, so the results are unchanged.
    * - test mode bypasses in the memory wrappers and reset synchronizers
-     - The functional runs keep ``test_mode`` low.
+     - Every run keeps ``test_mode`` low, because no run may toggle
+       ``scan_clk`` (see Not checked).

@@ -43,12 +43,15 @@ load_ff = 10
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/sram/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = "tb/sram/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = "tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"
 
 [[inserted]]
 hold = { scan_en = 0 }
