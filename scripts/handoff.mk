@@ -8,10 +8,9 @@ HANDOFF_MODES = func mbist shift
 HANDOFF_RC_CORNERS = slow fast
 HANDOFF_LEVELS = corr brachium
 
-# The merged GDS must keep each SRAM's own layout. Name the check that
-# proves it here (check-gds-tree) once the GDS checks provide it; while this
-# is empty, the manifest says the GDS tree went unchecked.
-HANDOFF_GDS_CHECK =
+# The merged GDS must keep each SRAM's own layout. The check that proves it
+# runs first; left empty, the manifest says the GDS tree went unchecked.
+HANDOFF_GDS_CHECK = check-gds-tree
 
 # sign-off extracts one RC model and scales its capacitance per corner
 signoff_rc_name = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
