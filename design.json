@@ -42,7 +42,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -77,7 +77,8 @@
       "+test=core_reset +seed=6",
       "+test=fab_reset +seed=7",
       "+test=sequence +seed=8",
-      "+test=mbist_fault +seed=9"
+      "+test=mbist_fault +seed=9",
+      "+test=test_mode +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

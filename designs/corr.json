@@ -61,7 +61,8 @@
       "+test=core_reset +seed=6",
       "+test=fab_reset +seed=7",
       "+test=sequence +seed=8",
-      "+test=mbist_fault +seed=9"
+      "+test=mbist_fault +seed=9",
+      "+test=test_mode +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -645,16 +645,23 @@ The design then behaves as follows in both states of ``scan_en``:
 * Every partition clock and every gated register clock of the top gives an
   edge on every rising edge of ``scan_clk``, whatever the clock enables hold.
 * ``core_rst_n`` reaches the core registers directly, without its
-  synchronizer, so its release takes effect at the next ``scan_clk`` edge.
-  ``fab_rst_n`` reaches the fabric registers directly in every mode.
+  two-stage synchronizer, so its release takes effect at the next
+  ``scan_clk`` edge. ``fab_rst_n`` reaches the fabric registers directly in
+  every mode.
 * Every memory enable of every macro, on the functional and the BIST port,
   is held low. No shift or capture cycle writes or reads a macro, so matrix
   and dump contents are kept through test mode, a matrix write in test mode
   changes nothing, and read data is undefined.
 
-Results and register values in test mode are undefined. Test mode is left
-with both resets asserted, and the design then starts as after a power-up
-reset with its memory contents kept.
+Results and register values in test mode are undefined, except where a
+reset sets them. A reset forces its outputs as soon as it is asserted, with
+no clock edge: ``in_ready`` and ``res_valid`` fall with ``core_rst_n``, and
+``ahb_irq`` falls and ``ahb_hreadyout`` rises with ``fab_rst_n``. With
+``scan_en``, ``fab_rst_n`` and ``in_valid`` low, ``in_ready`` rises after a
+release of ``core_rst_n`` as after a functional release, counted in
+``scan_clk`` cycles and exactly two cycles sooner. Test mode is left with
+both resets asserted, and the design then starts as after a power-up reset
+with its memory contents kept.
 
 Partition ports
 ---------------

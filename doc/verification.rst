@@ -17,9 +17,10 @@ Testbench
 The bench runs ``core_clk`` at the period given by ``+period_ns`` and
 ``fab_clk`` at 16.667 ns with a phase offset of 2.719 ns, so the two clocks
 drift slowly against each other and every phase relation occurs. The scan
-inputs, ``test_mode`` and ``scan_en`` are held low. Both resets are asserted
-1 ns after the start and held for 12 core cycles before any output is
-judged, so an arbitrary start state is allowed.
+inputs, ``test_mode`` and ``scan_en`` are held low, and so is ``scan_clk``
+except in the ``test_mode`` run, which runs it at 40 ns from the start.
+Both resets are asserted 1 ns after the start and held for 12 core cycles
+before any output is judged, so an arbitrary start state is allowed.
 
 The bench consists of these parts:
 
@@ -36,6 +37,10 @@ The bench consists of these parts:
 * The status checker keeps, for every ``STATUS`` bit, the values the model
   gave it and the times at which they began. A read must return a value that
   the bit held at some time in the window described under Tolerances.
+* In test mode a driver on the falling edge of ``scan_clk`` takes over the
+  bin port, ``scan_in`` and the AHB port, with random bins, random chain
+  data and its own AHB-Lite master. Responses and read data are recorded
+  but not judged there.
 * The reference model holds the matrix store, the covariance sums and the
   dump buffers, together with a flag for every word that says whether its
   content is known. A word is known once the bench has written it, or once a
@@ -63,8 +68,11 @@ path, by the partition or dump buffer instance and the wrapper instance in
 it, which survive the escaped names of a flattened netlist. Through the
 package ``sram_fault_pkg`` (``tb/sram_fault_pkg.sv``) the bench plants one
 fault in one macro, and every model counts the rising edges at its clock
-pin. The bench reads those counts to judge the partition clocks, and never
-refers to an instance inside ``dut``.
+pin. While the bench watches, which it does in test mode, every model also
+counts the clock edges, rising and falling, at which a memory enable of
+either port, functional or BIST, is high. The bench reads those counts to
+judge the partition clocks and the enables, and never refers to an instance
+inside ``dut``.
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +133,21 @@ Checks
        the partition unless a core access, MBIST or a core reset lies
        within the 40 core cycles before. Each dump buffer's clock gives one
        edge in every core cycle.
+   * - clocks in test mode
+     - Exactly one rising edge at the clock pin of each of the 20 macros in
+       every ``scan_clk`` cycle of test mode, with ``core_clk`` and
+       ``fab_clk`` still running.
+   * - memory enables in test mode
+     - Low at every edge of every macro clock while ``test_mode`` is high.
+   * - reset outputs in test mode
+     - ``in_ready`` and ``res_valid`` low and ``res_bin`` and ``res_data``
+       zero 0.5 ns after ``core_rst_n`` falls, and ``ahb_hreadyout`` high
+       and ``ahb_irq`` low 0.5 ns after ``fab_rst_n`` falls, both between
+       ``scan_clk`` edges, and again a few cycles later while the reset is
+       held.
+   * - ``in_ready`` after a release in test mode
+     - High after exactly two ``scan_clk`` edges fewer than the core edges
+       that it took after the run's first functional release.
    * - ``scan_out``
      - Not checked, because the netlists carry stitched chains.
 
@@ -269,6 +292,21 @@ with an error. A watchdog ends a run that does not finish in its time.
      - Every drop against the model, every delivered result at 15 cycles,
        ``SEQ_ERR``, the sums after the random part through a dump.
      - Dealing and sequence check, R7, S2
+   * - ``test_mode``
+     - A full matrix load and a complete dump, then test mode with
+       ``scan_en`` low. The core reset is released with the fabric still in
+       reset, asserted while results are presented and released again.
+       About 1,700 capture cycles follow with bins, random ``scan_in`` and
+       AHB traffic, among them 24 matrix writes under ``HOLD``, a
+       calibration pass, ``GRID_STEP``, ``BIST_START`` and 900 cycles of
+       random transfers, which take the march into its first read element.
+       Test mode is left under both resets, followed by a functional
+       start.
+     - Clocks, memory enables, reset outputs and ``in_ready`` in test mode
+       as under Checks, then every matrix word and every dump word as
+       before test mode, and the results of a spectrum with the kept
+       matrices.
+     - Test mode, Resets
    * - ``mbist_fault``
      - 20 MBIST runs with one fault planted in a different macro each time,
        in random order, with stuck-at faults of both values, coupling and
@@ -315,21 +353,55 @@ Figures
 Not checked
 -----------
 
-The bench does not check ``scan_out`` or any behaviour with ``test_mode``
-high. Test mode is clocked by ``scan_clk``, and the design description gives
-``scan_clk`` no period, which allows no run to toggle it. The third
+The bench does not check ``scan_out`` or scan shift (``scan_en`` high). In
+test mode it judges only what is listed under Checks, because the other
+results and register values are undefined there. The third
 condition on matrix access (a correction-mode bin reading the store in the
 cycle of the access) is not aimed at cycle by cycle. The
 bench never places a grid step, a ``CTRL.CAL`` change or a ``DUMP_CLEAR``
 next to the event it races with, so the same-cycle outcomes of those pairs
 are not tested. ``BIST_FAIL`` before the first MBIST run is not checked.
 
-Mutants that survive
---------------------
+Mutants
+-------
 
-The mutation check leaves the mutants below alive. None of them changes
-the ports in the functional runs beyond what the specification leaves open,
-so no test can catch them without reaching inside the design.
+The sign-off mutation check (``--only lock,design,bench,mutants``) draws 30
+mutants over all modules and 20 more in control logic at each level. The
+table gives the mutants caught with the nine runs before ``test_mode`` was
+added and with the ten runs of ``design.json``. Proved equivalent and
+set-aside mutants are replaced by the check and are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Level
+     - Draw
+     - Nine runs
+     - Ten runs
+   * - ``brachium``
+     - all
+     - 27 of 30
+     - 29 of 30
+   * - ``brachium``
+     - control
+     - 16 of 20
+     - 17 of 20
+   * - ``corr``
+     - all
+     - 27 of 30
+     - 28 of 30
+   * - ``corr``
+     - control
+     - 14 of 20
+     - 16 of 20
+
+The ``test_mode`` run catches the bypass mutants of the memory wrappers and
+of the core reset synchronizer, and a BIST memory enable held on.
+
+The mutants below survive. None of them changes the ports in the functional
+runs beyond what the specification leaves open, so no test can catch them
+without reaching inside the design.
 
 .. list-table::
    :header-rows: 1
@@ -356,12 +428,9 @@ so no test can catch them without reaching inside the design.
    * - MBIST data background inverted
      - March C- passes a good memory and finds each planted fault with
        either background, and the memories are undefined after a run.
-   * - BIST address bit inverted, ``BIST_MEN`` held on
+   * - BIST address bit inverted
      - The address change is a one-to-one mapping, under which March C-
-       passes a good memory and still finds each planted fault. A BIST
-       memory enable acts only while ``*_BIST_EN`` is high and together with
-       a read or write enable, which the march gives only with an
-       operation.
+       passes a good memory and still finds each planted fault.
    * - valid flags that are never reset (partition input, result and BIST
        port registers)
      - The partition clocks run while ``core_rst_n`` is low, so these flags
@@ -373,6 +442,3 @@ so no test can catch them without reaching inside the design.
      - Outside a bin the step tags rest at step 0, where a valid stage only
        reloads the sums and no result ends. Every bin reloads its sums at
        step 0, so the results are unchanged.
-   * - test mode bypasses in the memory wrappers and reset synchronizers
-     - Every run keeps ``test_mode`` low, because no run may toggle
-       ``scan_clk`` (see Not checked).
