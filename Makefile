@@ -134,7 +134,8 @@ clean::
 # both levels from their sources to GDS, the sign-off command on each, then
 # the project's own checks; every step runs, and the target fails if any did
 OWN_CHECKS = check-floorplan check-macro-paths check-insertion check-flat-timing \
-	check-ir-split check-scan-shift check-xprop check-idle-power check-gds-tree
+	check-ir-split check-scan-shift check-xprop check-idle-power check-gds-tree \
+	antenna-strict
 
 # SIGNOFF_FLAGS="--release --record" for a release run
 SIGNOFF_FLAGS =

@@ -62,3 +62,19 @@ check-gds-tree-selftest:
 	@$(GDS_TREE_RUN) $(GDS_SELFTEST)/merged.gds $(GDS_SELFTEST)/absent.gds > $(GDS_SELFTEST)/absent.log 2>&1; \
 		test $$? -eq 2 || { cat $(GDS_SELFTEST)/absent.log; echo "the check ran without its source"; exit 1; }
 	@echo "check-gds-tree-selftest: the merge passed, the merge by name, the swap and the missing file failed"
+
+# the top's GDS against the stricter antenna deck; one core, about 25 minutes
+.PHONY: antenna-strict antenna-strict-selftest
+antenna-strict:
+	scripts/antenna/strict_antenna.sh $(TOP)/final.gds brachium $(BUILD)/checks/antenna_strict
+
+# a gate under a long Metal1 wire with no diode must fail the check
+antenna-strict-selftest:
+	@mkdir -p $(BUILD)/checks/antenna_strict_selftest
+	@python3 scripts/antenna/long_wire.py $(BUILD)/checks/antenna_strict_selftest/long_wire.gds
+	@scripts/antenna/strict_antenna.sh $(BUILD)/checks/antenna_strict_selftest/long_wire.gds long_wire \
+		$(BUILD)/checks/antenna_strict_selftest > $(BUILD)/checks/antenna_strict_selftest/check.log 2>&1; \
+		test $$? -eq 1 || { cat $(BUILD)/checks/antenna_strict_selftest/check.log; echo "the check passed a long wire"; exit 1; }
+	@cat $(BUILD)/checks/antenna_strict_selftest/check.log
+	@grep -q '^strict antenna: [1-9][0-9]* markers' $(BUILD)/checks/antenna_strict_selftest/check.log
+	@echo "antenna-strict-selftest: the long wire failed, as it must"
