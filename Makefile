@@ -146,8 +146,10 @@ signoff:
 	-signoff run signoff/corr.toml --out $(BUILD)/signoff/corr $(SIGNOFF_FLAGS)
 	-$(MAKE) gds-brachium
 	-signoff run signoff/brachium.toml --out $(BUILD)/signoff/brachium $(SIGNOFF_FLAGS)
+	-$(MAKE) idle-power-runs
 	-$(MAKE) -k checks
-	-$(MAKE) handoff
+	-$(MAKE) handoff && echo "PASS handoff" >> $(BUILD)/checks/status.txt \
+		|| echo "FAIL handoff" >> $(BUILD)/checks/status.txt
 	python3 scripts/signoff_status.py $(BUILD)
 
 checks:
