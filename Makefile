@@ -137,7 +137,8 @@ OWN_CHECKS = check-floorplan check-macro-paths check-insertion check-flat-timing
 	check-ir-split check-scan-shift check-xprop check-idle-power check-gds-tree \
 	antenna-strict
 
-# SIGNOFF_FLAGS="--release --record" for a release run
+# SIGNOFF_FLAGS=--release for a release run, which compares its figures with
+# runs/signoff.csv; --record renews that file in a run of its own
 SIGNOFF_FLAGS =
 
 .PHONY: signoff checks
