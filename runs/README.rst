@@ -88,3 +88,43 @@ corner. A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - ``006-top-groute-overflow``
+     - 1a838fa
+     - ``brachium``
+     - detailed route
+     - +0.856 (flow)
+     - 0
+     - +0.090 (flow)
+     - 0 at global route
+     - 0
+     - 165,121
+   * - ``007-gds-merge``
+     - ed39a91
+     - both
+     - GDS tree check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``008-clean-signoff``
+     - ed39a91
+     - ``corr``
+     - GDS, sign-off PASS, clean checkout
+     - +0.920 (sign-off)
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 305,423
+   * - ``008-clean-signoff``
+     - ed39a91
+     - ``brachium``
+     - GDS, sign-off PASS, clean checkout
+     - +0.870 (sign-off), flat +0.628
+     - 0
+     - +0.084, flat +0.074
+     - 0
+     - 0
+     - 165,121
