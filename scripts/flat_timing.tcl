@@ -15,8 +15,10 @@ set instances {u_corr0 u_corr1 u_corr2 u_corr3}
 # budgets
 set outside_budget 5.0
 set inside_budget 3.33
+# in shift the inputs take 26 ns outside, since the top spends half the scan
+# period before its own ports; the outputs keep half the period inside
 if {$mode eq "shift"} {
-  set outside_budget 20.0
+  set outside_budget 26.0
   set inside_budget 20.0
 }
 set read_budget 0.75
