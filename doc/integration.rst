@@ -49,9 +49,9 @@ obstructions.
 
 The west and east pins lie within the spine's height, and the north pins
 within the 49.92 um channel between ``u_corr0`` and ``u_corr1``. The bands
-are pin origins in the top's routed layout in ``build/`` at commit a3c5d68
-(``build/brachium/final.def``), and the channel width is from ``make
-check-floorplan`` on the same commit.
+are pin origins in the top's routed layout of the release run
+(``build/brachium/final.def``, commit 20c428f), and the channel width is
+from ``make check-floorplan`` in the same run.
 
 Inside the block the partitions are placed as below. Each partition has its
 signal pins on Metal4 along its spine edge and its supply pins on TopMetal1,
@@ -152,10 +152,10 @@ The port budgets count from the mean arrival of each clock at the block's
 sinks, so the chip's tree must be balanced with the block's mean insertion
 delay counted behind its clock pins. The Liberty view carries that delay.
 The block's constraints allow 250 ps of setup and 50 ps of hold uncertainty,
-which must cover each clock's jitter at the pin. ``make check-insertion`` on
-commit a3c5d68 with the sign-off layouts measured 2.927 ns from the
-``core_clk`` pin to the latest top sink, 1.535 ns to the latest partition
-pin and 1.426 ns from ``fab_clk`` to its latest sink, against the 5.1 ns
+which must cover each clock's jitter at the pin. ``make check-insertion`` in
+the release run (commit 20c428f) measured 2.880 ns from the ``core_clk`` pin
+to the latest partition sink, 2.855 ns to the latest top sink, 1.535 ns to
+the latest partition pin and 1.384 ns from ``fab_clk`` to its latest sink, against the 5.1 ns
 limit at any flop or macro pin. Core accesses from the host complete only
 while both clocks run, so ``core_clk`` must not stop while the host makes
 them.
@@ -272,13 +272,14 @@ The partition's constraints give every data port an external delay of 5.0 ns
 in ``func`` and ``mbist``, measured from the mean ``core_clk`` arrival at the
 partition's sinks. The partition therefore keeps 8.333 - 5.0 = 3.33 ns
 inside, and the top has 5.0 ns for its register and the crossing of the
-spine. In ``shift`` each side has half of the 40 ns scan period. The clock
+spine. In ``shift`` the inputs have 26 ns outside and 14 ns inside, and the
+outputs half of the 40 ns scan period on each side. The clock
 pin has an insertion budget in place of a delay. The top's tree reaches the
 partition pin within 2.3 ns and the partition's tree reaches its latest sink
 within 2.2 ns, 2.42 ns and 2.31 ns with the 5% late derate.
 
-The figures below come from ``make check-flat-timing`` run on commit
-a3c5d68 with the layouts then in ``build/``. It links the top's and the
+The figures below come from ``make check-flat-timing`` at commit 3dfbf91 on
+the layouts of the release run (commit 20c428f). It links the top's and the
 partition's sign-off netlists and parasitics (``build/signoff/brachium``,
 ``build/signoff/corr``). An arrival is the
 latest time at which a signal reaches an input pin, or leaves an output pin,
@@ -300,15 +301,15 @@ the fast corner, both taken at the partition pins. Every scene passed.
    * - ``func``, ``mbist``
      - 5.0
      - 3.33
-     - 3.694 (``u_corr3/bin_sample``)
-     - 3.230
-     - 0.311
+     - 3.597 (``u_corr3/bin_sample``)
+     - 3.424
+     - 0.322
    * - ``shift``
-     - 20.0
-     - 20.0
-     - 3.687
-     - 34.897
-     - 0.311
+     - 26.0
+     - 14.0
+     - 3.587
+     - 35.091
+     - 0.322
 
 ``hst_`` (``hst_valid``, ``hst_write``, ``hst_addr``, ``hst_wdata`` inputs,
 ``hst_rdata`` output):
@@ -325,15 +326,15 @@ the fast corner, both taken at the partition pins. Every scene passed.
    * - ``func``, ``mbist``
      - 5.0
      - 3.33
-     - in 2.692 (``u_corr2/hst_wdata``), out 1.886 (``u_corr3/hst_rdata``)
-     - 4.137
-     - 0.353
+     - in 2.200 (``u_corr3/hst_addr``), out 1.897 (``u_corr3/hst_rdata``)
+     - 4.235
+     - 0.343
    * - ``shift``
-     - 20.0
-     - 20.0
-     - in 2.685, out 1.879
-     - 35.803
-     - 0.353
+     - in 26.0, out 20.0
+     - in 14.0, out 20.0
+     - in 2.191, out 1.888
+     - 35.903
+     - 0.343
 
 ``hst_rvalid`` drives nothing at the top, whose bridge takes ``hst_rdata`` a
 fixed 4 cycles after ``hst_valid``, so flat timing leaves it untimed.
@@ -353,15 +354,15 @@ fixed 4 cycles after ``hst_valid``, so flat timing leaves it untimed.
    * - ``func``, ``mbist``
      - 5.0
      - 3.33
-     - in 3.809 (``u_corr1/bist_write``), out 1.969 (``u_corr2/bist_fail``)
-     - 2.947
-     - 0.354
+     - in 3.363 (``u_corr3/bist_addr``), out 2.021 (``u_corr3/bist_fail``)
+     - 3.642
+     - 0.338
    * - ``shift``
-     - 20.0
-     - 20.0
-     - in 3.802, out 1.962
-     - 34.614
-     - 0.354
+     - in 26.0, out 20.0
+     - in 14.0, out 20.0
+     - in 3.354, out 2.012
+     - 35.309
+     - 0.338
 
 ``out_`` (``out_valid``, ``out_bin``, ``out_data``, outputs):
 
@@ -377,15 +378,15 @@ fixed 4 cycles after ``hst_valid``, so flat timing leaves it untimed.
    * - ``func``, ``mbist``
      - 5.0
      - 3.33
-     - 1.667 (``u_corr2/out_data``)
-     - 2.493
-     - 0.333
+     - 1.663 (``u_corr0/out_data``)
+     - 2.205
+     - 0.389
    * - ``shift``
      - 20.0
      - 20.0
-     - 1.660
-     - 34.160
-     - 0.333
+     - 1.653
+     - 33.872
+     - 0.389
 
 ``dump_`` (``dump_valid``, ``dump_addr``, ``dump_data``, outputs):
 
@@ -401,15 +402,15 @@ fixed 4 cycles after ``hst_valid``, so flat timing leaves it untimed.
    * - ``func``, ``mbist``
      - 5.0
      - 3.33
-     - 2.525 (``u_corr2/dump_data``)
-     - 2.221
-     - 0.304
+     - 2.303 (``u_corr0/dump_data``)
+     - 2.793
+     - 0.317
    * - ``shift``
      - 20.0
      - 20.0
-     - 2.518
-     - 33.888
-     - 0.304
+     - 2.294
+     - 34.460
+     - 0.317
 
 ``scan_`` (``scan_in`` inputs, ``scan_out`` outputs, three bits each):
 
@@ -425,15 +426,15 @@ fixed 4 cycles after ``hst_valid``, so flat timing leaves it untimed.
    * - ``func``, ``mbist``
      - 5.0
      - 3.33
-     - in 4.921 (``u_corr2/scan_in``), out 1.655 (``u_corr3/scan_out``)
-     - 1.410
-     - 0.240
+     - in 4.756 (``u_corr2/scan_in``), out 1.607 (``u_corr2/scan_out``)
+     - 1.650
+     - 0.259
    * - ``shift``
-     - 20.0
-     - 20.0
-     - in 21.110 (``u_corr2/scan_in``), over the budget, out 1.648
-     - 16.896
-     - 0.250
+     - in 26.0, out 20.0
+     - in 14.0, out 20.0
+     - in 20.943 (``u_corr2/scan_in``), out 1.597
+     - 17.139
+     - 0.268
 
 ``test_mode`` and ``scan_en`` are static and held by case analysis in every
 mode, so they have no budget and are untimed.
@@ -450,12 +451,12 @@ Clock (``core_clk`` pin):
    * - ``func``, one tree for every mode
      - 2.42 to the partition pin
      - 2.31 to the latest sink
-     - 1.535 to the latest pin (``u_corr0``), 1.355 inside, 2.879 from the
+     - 1.535 to the latest pin (``u_corr1``), 1.355 inside, 2.880 from the
        ``core_clk`` port to the latest partition sink
 
-The clock figures come from ``make check-insertion`` on commit a3c5d68 with
-the same sign-off layouts, at the slow corner in ``func``. The four pins lie
-within 0.008 ns of each other.
+The clock figures come from ``make check-insertion`` in the release run
+(commit 20c428f), at the slow corner in ``func``. The four pins lie within
+0.006 ns of each other.
 
 Reset (``core_rst_n`` input):
 
@@ -471,31 +472,29 @@ Reset (``core_rst_n`` input):
    * - ``func``, ``mbist``
      - 5.0
      - 3.33
-     - 3.064 (``u_corr2``)
-     - 3.013
-     - 1.129
+     - 3.724 (``u_corr1``)
+     - 2.440
+     - 1.039
    * - ``shift``
-     - 20.0
-     - 20.0
-     - 24.411 (``u_corr2``), over the budget
-     - 13.207
-     - 1.539
+     - 26.0
+     - 14.0
+     - 24.260 (``u_corr1``)
+     - 13.448
+     - 1.183
 
 The budgets were set from the plan before the partition was laid out, with
-the same split for every data port, and flat timing agrees with them in
-``func`` and ``mbist``. Every port arrives within its outside budget and
-leaves within its inside budget there, and the latest, ``scan_in`` at
-4.921 ns, is a buffered wire from the top's port, which has 3.8 ns of input
-delay of its own. In ``shift`` two groups exceed the partition's 20 ns
-outside budget, and both still meet timing flat with more than 13 ns of
-slack. ``scan_in`` reaches the partition straight from the top's port
-through buffers, and the top's ``shift`` constraints already spend 20 ns
-outside the block, so the wire to the partition comes on top. In test mode
-``core_rst_n`` bypasses its synchronizer and reaches the partitions through
-the reset mux, so it too arrives 20 ns plus the top's path after the mean
-clock. The partition's ``shift`` budget for these two groups is therefore
-not what the flat design sees. It is kept, because the 40 ns scan period
-leaves the slack above.
+the same split for every data port, and flat timing agrees with them in every
+mode. In ``func`` and ``mbist`` every port arrives within its outside budget
+and leaves within its inside budget, and the latest, ``scan_in`` at
+4.756 ns, is a buffered wire from the top's port, which has 3.8 ns of input
+delay of its own. In ``shift`` the first split gave each side half of the
+40 ns scan period, and flat timing showed ``scan_in`` at 21.110 ns and
+``core_rst_n`` at 24.411 ns at the partition pins (commit a3c5d68): the top
+spends 20 ns outside its own ports and then brings these inputs across the
+spine, ``core_rst_n`` through the test-mode bypass of its synchronizer and the
+reset distribution. The partition's ``shift`` inputs were therefore given
+26 ns outside and 14 ns inside (commit b69d0fb); the partition meets that
+with 11.8 ns of setup slack, and its outputs keep half the period.
 
 MBIST
 -----
@@ -518,8 +517,8 @@ If a core reset comes during a run, ``STATUS.BIST_ABORTED`` (bit 11) is set.
 Clear it by writing bit 11 of ``CLEAR`` (0x000C) and start the run again.
 
 The table is ``build/handoff/bist_map.tsv``, written by ``make bist-map``
-from the routed netlists and final layouts of both levels in ``build/`` at
-commit a3c5d68.
+from the routed netlists and final layouts of both levels in the release
+run (commit 20c428f).
 The script takes each bit from the design. Inside the partition it follows
 each ``bist_fail`` output back through its sticky flag and comparator to the
 one macro whose read data reaches it. At the top it follows each partition's
@@ -704,9 +703,9 @@ so test patterns are generated from the flat netlist with the scan map.
      - fabric
      - 210
 
-The lengths come from the scan maps that the stitching stage of each level
-wrote in ``build/`` at commit a3c5d68 (``build/corr/scan_map.tsv``,
-``build/brachium/scan_map.tsv``), 8,769 flops in all.
+The lengths come from the scan maps ``build/corr/scan_map.tsv`` and
+``build/brachium/scan_map.tsv``, which the stitching stage of each level wrote
+in the release run (commit 20c428f), 8,769 flops in all.
 ``build/handoff/scan_map.tsv``, written by ``make scan-map``, lists every
 chain at the top's ports with its clock domain and length, followed by every
 flop in shift order, position 0 being the flop next to ``scan_in``. A
@@ -747,16 +746,13 @@ in the README.
 Known limits
 ------------
 
-* The merged GDS joins cells by name, and two of the kit's SRAMs ship
-  different layouts under the same sub-cell names, so the merged GDS holds
-  the union of both. The merge must read each macro's GDS into a layout of
-  its own before the GDS is handed over.
-* The top's global route leaves 5 gcell edges over capacity at the north
-  channel's mouth. Detailed routing is clean.
 * DRC density rules were not run, and the kit's SRAMs are black boxes in DRC
-  and LVS.
-* No whole sign-off run of the top has yet followed the partition's latest
-  run, so the block is not signed off at both levels in one pass.
-* In ``shift``, ``scan_in`` and ``core_rst_n`` exceed the partition's 20 ns
-  outside budget at the partition pins and meet timing only flat (see
-  Partition budgets).
+  and LVS. The merged GDS of each SRAM master equals the kit's own by XOR
+  (``make check-gds-tree``).
+* The release run leaves out the DRC deck's extra rules, as the release bars
+  do at this size; the run before it ran them on the same layouts with no
+  marker (``runs/008-clean-signoff.rst``).
+* The top's own registers are clock-gated only where synthesis inferred
+  gates, so they take most of the block's idle power.
+* The dump buffers' SRAMs need about 0.35 ns of hold on their inputs at the
+  fast corner, met with hold buffers on the write paths.

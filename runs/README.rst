@@ -128,3 +128,13 @@ corner. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 165,121
+   * - ``009-release-1.0``
+     - 20c428f
+     - both
+     - release, SIGNOFF PASS at both levels, hand-off
+     - partition +0.920, top +0.870, flat +0.628
+     - 0
+     - partition +0.106, top +0.084, flat +0.074
+     - 0
+     - 0
+     - 305,423 and 165,121

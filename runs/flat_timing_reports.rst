@@ -109,3 +109,51 @@ Unchecked and open
   8. It is a hold buffer of the partition's own netlist and is not among the
   check's criteria. It has not been looked into.
 * The typical corner is not timed flat.
+
+Release run
+-----------
+
+The same reports from the release run (commit 20c428f, ``runs/009``), on its
+sign-off netlists and parasitics. All six scenes passed. The top's hold at
+the fast corner rose from 0.025 ns to 0.074 ns with the layout of
+``runs/006``.
+
+.. list-table:: Worst slack in ns, TNS 0 in every scene
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Recovery
+     - Removal
+     - Clock gates, setup / hold
+   * - func and mbist, slow
+     - 0.628
+     - 0.255
+     - 2.440
+     - 0.588
+     - 5.487 / 0.765
+   * - func and mbist, fast
+     - 2.926
+     - 0.074
+     - 5.860
+     - 0.173
+     - 7.058 / 0.274
+   * - shift, slow
+     - 16.186
+     - 0.321
+     - 13.448
+     - 0.493
+     - none timed
+   * - shift, fast
+     - 18.332
+     - 0.081
+     - 17.259
+     - 0.157
+     - none timed
+
+Worst endpoints: setup at slow in ``u_corr0``'s lane multiplier
+(``g_lane[1].u_cmac_lane.imag_imag[26]``), hold at fast into ``u_dump2``'s
+SRAM (``A_DIN[37]``), recovery at ``u_corr1``'s BIST fail flag, removal at
+the fabric's ready synchronizer, and the clock gates at a partition gate's
+enable.

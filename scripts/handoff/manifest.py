@@ -19,7 +19,7 @@ ORIGINS = [
     ("spef/*.spef", "signoff", "build/signoff/LEVEL/parasitics/CORNER.spef, sign-off's extraction, copied unchanged"),
     ("sdc/*.sdc", "handoff (scripts/handoff/sdc.tcl)", "constraints/LEVEL/MODE.sdc with its sourced files inlined and the port budgets' reference registers resolved on build/LEVEL/final.odb"),
     ("timing/*.rpt", "check-flat-timing", "scripts/flat_timing.tcl on sign-off's netlists and parasitics"),
-    ("bist_map.tsv", "bist-map (scripts/bist_map.py)", "build/LEVEL/final.v and final.def of both levels"),
+    ("bist_map.tsv", "bist-map (scripts/bist_map.py)", "build/corr/ and build/brachium/ final.v and final.def"),
     ("scan_map.tsv", "scan-map (scripts/scan_map.py)", "build/corr/scan_map.tsv and build/brachium/scan_map.tsv, checked against the routed netlists"),
 ]
 SIGNOFF_RC = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
