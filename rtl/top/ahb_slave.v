@@ -1,6 +1,8 @@
 module ahb_slave (
   input  wire        clk,
+  input  wire        gated_clk,
   input  wire        rst_n,
+  output wire        gate_enable,
   input  wire        hsel,
   input  wire [15:0] haddr,
   input  wire [1:0]  htrans,
@@ -122,10 +124,22 @@ module ahb_slave (
     endcase
   end
 
-  // fabric registers
-  always @(posedge clk or negedge rst_n) begin
+  // the transfer registers' clock runs for an address phase and until the
+  // cycle after ahb_hreadyout returns high, so data phases, wait states and
+  // both ERROR cycles get their edges; status tracking stays ungated
+  assign gate_enable = transfer | (state != STATE_READY) | write_ctrl | write_clear | start | hresp;
+
+  always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl <= 3'd0;
+    end else begin
+      ctrl <= ctrl_next;
+    end
+  end
+
+  // status registers
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       cal_restart <= 1'b0;
       bist_aborted <= 1'b0;
       bist_armed <= 1'b0;
@@ -133,7 +147,6 @@ module ahb_slave (
       done_seen <= 1'b0;
       irq <= 1'b0;
     end else begin
-      ctrl <= ctrl_next;
       cal_restart <= cal_restart_next;
       bist_aborted <= bist_aborted_next;
       bist_armed <= bist_armed_next;
@@ -147,7 +160,7 @@ module ahb_slave (
   assign ctrl_hold = ctrl[1];
 
   // the core access remembers whether it starts MBIST
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_command <= 1'b0;
     end else if (start) begin
@@ -158,7 +171,7 @@ module ahb_slave (
   assign hreadyout = ready_out;
 
   // transfer control
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_READY;
       ready_out <= 1'b1;

@@ -42,6 +42,20 @@ module brachium (
   wire [3:0] host_wake;
   wire       bist_busy;
 
+  // gated clocks of the top's register groups
+  wire       stage_clk;
+  wire       merge_clk;
+  wire [3:0] dump_clk;
+  wire       mbist_clk;
+  wire       bridge_clk;
+  wire       bus_clk;
+  wire       stage_enable;
+  wire       merge_enable;
+  wire [3:0] dump_enable;
+  wire       mbist_enable;
+  wire       bridge_enable;
+  wire       bus_enable;
+
   rst_ctrl u_rst_ctrl (
     .core_clk        (core_root),
     .test_mode       (test_mode),
@@ -59,10 +73,14 @@ module brachium (
     .core_rst_n (core_rst_sync_n),
     .deal       (deal),
     .host_wake  (host_wake),
-    .bist_wake  (bist_busy),
-    .core_root  (core_root),
-    .fab_root   (fab_root),
-    .corr_clk   (corr_clk)
+    .bist_wake    (bist_busy),
+    .group_enable ({bridge_enable, mbist_enable, dump_enable, merge_enable, stage_enable}),
+    .bus_enable   (bus_enable),
+    .core_root    (core_root),
+    .fab_root     (fab_root),
+    .corr_clk     (corr_clk),
+    .group_clk    ({bridge_clk, mbist_clk, dump_clk, merge_clk, stage_clk}),
+    .bus_clk      (bus_clk)
   );
 
   // bin stream
@@ -85,8 +103,10 @@ module brachium (
   wire        seq_err;
 
   in_stage u_in_stage (
-    .clk        (core_root),
-    .rst_n      (core_rst_sync_n),
+    .clk         (core_root),
+    .gated_clk   (stage_clk),
+    .rst_n       (core_rst_sync_n),
+    .gate_enable (stage_enable),
     .in_valid   (in_valid),
     .in_data    (in_data),
     .in_ready   (in_ready),
@@ -154,9 +174,13 @@ module brachium (
   wire        bist_data;
   wire        bist_clear;
 
+  wire command_decode;
+
   mbist_ctrl u_mbist_ctrl (
-    .clk        (core_root),
-    .rst_n      (core_rst_sync_n),
+    .clk            (mbist_clk),
+    .rst_n          (core_rst_sync_n),
+    .command_decode (command_decode),
+    .gate_enable    (mbist_enable),
     .start      (cmd_bist_start),
     .empty      (empty),
     .corr_fail  (corr_fail),
@@ -188,7 +212,9 @@ module brachium (
 
   ahb_slave u_ahb_slave (
     .clk         (fab_root),
+    .gated_clk   (bus_clk),
     .rst_n       (fab_reset_n),
+    .gate_enable (bus_enable),
     .hsel        (ahb_hsel),
     .haddr       (ahb_haddr),
     .htrans      (ahb_htrans),
@@ -230,7 +256,10 @@ module brachium (
     .fab_clk           (fab_root),
     .fab_rst_n         (fab_reset_n),
     .core_clk          (core_root),
+    .core_gated_clk    (bridge_clk),
     .core_rst_n        (core_rst_sync_n),
+    .core_gate_enable  (bridge_enable),
+    .command_decode    (command_decode),
     .start             (start),
     .start_kind        (start_kind),
     .start_write       (start_write),
@@ -410,9 +439,13 @@ module brachium (
 
   // dump buffers
   dump_buf u_dump0 (
-    .clk        (core_root),
-    .rst_n      (core_rst_sync_n),
-    .test_mode  (test_mode),
+    .clk         (core_root),
+    .gated_clk   (dump_clk[0]),
+    .rst_n       (core_rst_sync_n),
+    .test_mode   (test_mode),
+    .dump_window (dump_busy),
+    .bist_busy   (bist_busy),
+    .gate_enable (dump_enable[0]),
     .dump_valid (dump_valid[0]),
     .dump_addr  (dump_addr[8:0]),
     .dump_data  (dump_data[63:0]),
@@ -429,9 +462,13 @@ module brachium (
   );
 
   dump_buf u_dump1 (
-    .clk        (core_root),
-    .rst_n      (core_rst_sync_n),
-    .test_mode  (test_mode),
+    .clk         (core_root),
+    .gated_clk   (dump_clk[1]),
+    .rst_n       (core_rst_sync_n),
+    .test_mode   (test_mode),
+    .dump_window (dump_busy),
+    .bist_busy   (bist_busy),
+    .gate_enable (dump_enable[1]),
     .dump_valid (dump_valid[1]),
     .dump_addr  (dump_addr[17:9]),
     .dump_data  (dump_data[127:64]),
@@ -448,9 +485,13 @@ module brachium (
   );
 
   dump_buf u_dump2 (
-    .clk        (core_root),
-    .rst_n      (core_rst_sync_n),
-    .test_mode  (test_mode),
+    .clk         (core_root),
+    .gated_clk   (dump_clk[2]),
+    .rst_n       (core_rst_sync_n),
+    .test_mode   (test_mode),
+    .dump_window (dump_busy),
+    .bist_busy   (bist_busy),
+    .gate_enable (dump_enable[2]),
     .dump_valid (dump_valid[2]),
     .dump_addr  (dump_addr[26:18]),
     .dump_data  (dump_data[191:128]),
@@ -467,9 +508,13 @@ module brachium (
   );
 
   dump_buf u_dump3 (
-    .clk        (core_root),
-    .rst_n      (core_rst_sync_n),
-    .test_mode  (test_mode),
+    .clk         (core_root),
+    .gated_clk   (dump_clk[3]),
+    .rst_n       (core_rst_sync_n),
+    .test_mode   (test_mode),
+    .dump_window (dump_busy),
+    .bist_busy   (bist_busy),
+    .gate_enable (dump_enable[3]),
     .dump_valid (dump_valid[3]),
     .dump_addr  (dump_addr[35:27]),
     .dump_data  (dump_data[255:192]),
@@ -487,8 +532,10 @@ module brachium (
 
   // results
   out_merge u_out_merge (
-    .clk       (core_root),
-    .rst_n     (core_rst_sync_n),
+    .clk         (merge_clk),
+    .rst_n       (core_rst_sync_n),
+    .empty       (empty),
+    .gate_enable (merge_enable),
     .out_valid (out_valid),
     .out_bin   (out_bin),
     .out_data  (out_data),

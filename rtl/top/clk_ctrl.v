@@ -7,9 +7,13 @@ module clk_ctrl (
   input  wire [3:0] deal,
   input  wire [3:0] host_wake,
   input  wire       bist_wake,
+  input  wire [7:0] group_enable,
+  input  wire       bus_enable,
   output wire       core_root,
   output wire       fab_root,
-  output wire [3:0] corr_clk
+  output wire [3:0] corr_clk,
+  output wire [7:0] group_clk,
+  output wire       bus_clk
 );
 
   localparam [3:0] RUN_CYCLES = 4'd15;
@@ -74,5 +78,26 @@ module clk_ctrl (
       );
     end
   endgenerate
+
+  // gates of the top's own register groups, beside the partition gates;
+  // each enable comes from registers, or from ports and registers
+  genvar g;
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : g_group
+      clock_gate u_gate (
+        .clk         (core_root),
+        .enable      (group_enable[g]),
+        .test_enable (test_mode),
+        .gated_clk   (group_clk[g])
+      );
+    end
+  endgenerate
+
+  clock_gate u_bus_gate (
+    .clk         (fab_root),
+    .enable      (bus_enable),
+    .test_enable (test_mode),
+    .gated_clk   (bus_clk)
+  );
 
 endmodule

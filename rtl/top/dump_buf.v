@@ -1,7 +1,11 @@
 module dump_buf (
   input  wire        clk,
+  input  wire        gated_clk,
   input  wire        rst_n,
   input  wire        test_mode,
+  input  wire        dump_window,
+  input  wire        bist_busy,
+  output wire        gate_enable,
   input  wire        dump_valid,
   input  wire [8:0]  dump_addr,
   input  wire [63:0] dump_data,
@@ -17,6 +21,26 @@ module dump_buf (
   output reg         fail
 );
 
+  // the registers' clock runs through a dump pass, a host read until its
+  // capture row has loaded, and MBIST, and one cycle more so that every
+  // memory enable is low before it stops; the macro's own clock runs
+  // always, so those enables must never stay high behind a closed gate
+  reg [1:0] read_pending;
+  reg       trailing;
+  wire      active = dump_window | bist_busy | rd_valid | (read_pending != 2'd0);
+
+  assign gate_enable = active | trailing;
+
+  always @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 2'd0;
+      trailing <= 1'b0;
+    end else begin
+      read_pending <= {read_pending[0], rd_valid};
+      trailing <= active;
+    end
+  end
+
   // functional port registers beside the macro
   reg       men;
   reg       wen;
@@ -24,7 +48,7 @@ module dump_buf (
   reg [8:0] addr;
   reg [63:0] din;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       men <= 1'b0;
       wen <= 1'b0;
@@ -36,7 +60,7 @@ module dump_buf (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge gated_clk) begin
     if (dump_valid) begin
       addr <= dump_addr;
       din <= dump_data;
@@ -64,7 +88,7 @@ module dump_buf (
   reg       expect_read;
   reg       expect_compare;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_en <= 1'b0;
       port_valid <= 1'b0;
@@ -126,17 +150,17 @@ module dump_buf (
     .bist_bm   ({64{1'b1}})
   );
 
-  // read capture straight from the macro every cycle, shared by host reads
-  // and the march; an enable here would put a mux, selected partly by the
-  // march, on the read path
-  always @(posedge clk) begin
+  // read capture straight from the macro on every edge of the gated clock,
+  // shared by host reads and the march; an enable here would put a mux,
+  // selected partly by the march, on the read path
+  always @(posedge gated_clk) begin
     rdata <= dout;
   end
 
   // compare against the solid background
   wire mismatch = check_compare & (rdata != {64{expect_compare}});
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
     end else if (macro_clear) begin

@@ -2,7 +2,10 @@ module host_bridge (
   input  wire         fab_clk,
   input  wire         fab_rst_n,
   input  wire         core_clk,
+  input  wire         core_gated_clk,
   input  wire         core_rst_n,
+  output wire         core_gate_enable,
+  output wire         command_decode,
   input  wire         start,
   input  wire [1:0]   start_kind,
   input  wire         start_write,
@@ -85,7 +88,10 @@ module host_bridge (
 
   host_bridge_core u_core (
     .clk               (core_clk),
+    .gated_clk         (core_gated_clk),
     .rst_n             (core_rst_n),
+    .gate_enable       (core_gate_enable),
+    .command_decode    (command_decode),
     .fab_up            (fab_up),
     .req_toggle        (req_toggle),
     .req_kind          (req_kind),

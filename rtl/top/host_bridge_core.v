@@ -1,6 +1,9 @@
 module host_bridge_core (
   input  wire         clk,
+  input  wire         gated_clk,
   input  wire         rst_n,
+  output wire         gate_enable,
+  output wire         command_decode,
   input  wire         fab_up,
   input  wire         req_toggle,
   input  wire [1:0]   req_kind,
@@ -97,6 +100,11 @@ module host_bridge_core (
   reg       req_seen;
   reg [2:0] count;
 
+  // the bridge's clock runs for a new request, through the access it starts
+  // and its strobes, and while the core half is not ready
+  assign gate_enable = (req_sync != req_seen) | (state != STATE_IDLE) | ~core_ready | ~fab_live;
+  assign command_decode = state == STATE_DECODE;
+
   // commands act at the edge that ends the decode cycle
   wire exec = (state == STATE_DECODE) & (req_kind == KIND_CMD) & ~command_bad;
   assign cmd_grid_step = exec & command[0];
@@ -117,7 +125,7 @@ module host_bridge_core (
   wire [31:0] matrix_word = hst_rdata[32*part +: 32];
   wire [63:0] dump_word = dump_rdata[64*part +: 64];
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
       req_seen <= 1'b0;
@@ -214,7 +222,7 @@ module host_bridge_core (
   wire matrix_done = (state == STATE_MATRIX_WAIT) & (count == 3'd0);
   wire dump_done = (state == STATE_DUMP_WAIT) & (count == 3'd0);
 
-  always @(posedge clk) begin
+  always @(posedge gated_clk) begin
     if ((state == STATE_DECODE) | (state == STATE_ISSUE)) begin
       resp_rdata <= 32'd0;
     end else if (matrix_done & ~req_write) begin
@@ -225,7 +233,7 @@ module host_bridge_core (
   end
 
   // matrix access fields for the partitions
-  always @(posedge clk) begin
+  always @(posedge gated_clk) begin
     if ((state == STATE_DECODE) & (req_kind == KIND_MATRIX)) begin
       hst_write <= req_write;
       hst_addr <= req_addr[9:0];
@@ -233,7 +241,7 @@ module host_bridge_core (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge gated_clk) begin
     if ((state == STATE_DECODE) & (req_kind == KIND_DUMP)) begin
       dump_rd_addr <= req_addr[9:1];
     end

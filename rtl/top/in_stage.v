@@ -1,5 +1,6 @@
 module in_stage (
   input  wire         clk,
+  input  wire         gated_clk,
   input  wire         rst_n,
   input  wire         in_valid,
   input  wire [103:0] in_data,
@@ -21,7 +22,8 @@ module in_stage (
   output reg  [1:0]   bin_mode,
   output wire [95:0]  bin_sample,
   output reg          empty,
-  output reg          seq_err
+  output reg          seq_err,
+  output wire         gate_enable
 );
 
   localparam [1:0] MODE_CORRECTION = 2'd0;
@@ -71,10 +73,13 @@ module in_stage (
 
   wire dropped = accept & ~free[part];
 
+  // the stage's clock runs for a transfer and while a deal valid is set
+  assign gate_enable = accept | (bin_valid != 4'd0);
+
   // input port register, also the launch register to the partitions
   reg [103:0] data;
 
-  always @(posedge clk) begin
+  always @(posedge gated_clk) begin
     if (accept) begin
       data <= in_data;
     end
@@ -83,7 +88,7 @@ module in_stage (
   assign bin_index = data[103:96];
   assign bin_sample = data[95:0];
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_valid <= 4'd0;
       bin_mode <= MODE_CORRECTION;
@@ -121,16 +126,20 @@ module in_stage (
   reg       checked;
   wire      out_of_order = checked & (index != last_index + 8'd1);
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_index <= 8'd0;
       checked <= 1'b0;
+    end else if (accept) begin
+      last_index <= index;
+      checked <= 1'b1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       seq_err <= 1'b0;
     end else begin
-      if (accept) begin
-        last_index <= index;
-        checked <= 1'b1;
-      end
       if (accept & (out_of_order | dropped)) begin
         seq_err <= 1'b1;
       end else if (seq_clear) begin

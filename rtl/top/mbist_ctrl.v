@@ -1,6 +1,8 @@
 module mbist_ctrl (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        command_decode,
+  output wire        gate_enable,
   input  wire        start,
   input  wire        empty,
   input  wire [15:0] corr_fail,
@@ -32,6 +34,20 @@ module mbist_ctrl (
   localparam [3:0] SAMPLE_COUNT = 4'd4;
 
   localparam [8:0] ADDR_LAST = 9'd511;
+
+  // the controller's clock runs while the host bridge decodes a command,
+  // which may start it, and from start until done, plus one cycle
+  reg trailing;
+
+  assign gate_enable = command_decode | busy | trailing;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trailing <= 1'b0;
+    end else begin
+      trailing <= busy;
+    end
+  end
 
   reg [2:0] state;
   reg [2:0] element;

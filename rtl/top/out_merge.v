@@ -1,6 +1,8 @@
 module out_merge (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         empty,
+  output wire         gate_enable,
   input  wire [3:0]   out_valid,
   input  wire [31:0]  out_bin,
   input  wire [511:0] out_data,
@@ -21,6 +23,11 @@ module out_merge (
       merged_data = merged_data | ({128{out_valid[p]}} & out_data[128*p +: 128]);
     end
   end
+
+  // results come only while bins are in flight, and res_valid must return
+  // to zero, so the clock runs while either holds; the partitions' own
+  // valid bits may not enable it
+  assign gate_enable = ~empty | res_valid;
 
   // output port register
   always @(posedge clk or negedge rst_n) begin
