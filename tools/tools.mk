@@ -17,6 +17,10 @@ synthesize = $(SYNTH) level $(1) top $(2) files $(3) out $(4) \
 # bound is its own option, which the clock tree stages take from here
 export CTS_ARGS = -max_skew 0.15
 
+# the layout tool's hold repair also pads ends that already meet its margin
+# unless told to mend only the ends that miss it
+export HOLD_REPAIR_ARGS = -hold_missed_only
+
 # inferred clock gates get their test enable after synthesis
 CONNECT_TEST_ENABLE = python3 tools/test_enable.py
 
