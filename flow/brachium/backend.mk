@@ -1,4 +1,4 @@
-.PHONY: cts-brachium groute-brachium route-brachium gds-brachium
+.PHONY: cts-brachium groute-brachium route-brachium eco-brachium gds-brachium
 
 # clock tree and the repairs behind it
 cts-brachium: $(TOP)/cts.odb
@@ -27,10 +27,19 @@ $(TOP)/route.inputs: $(TOP)/cts.odb $(TOP_SDC) $(TOP_LAYOUT) flow/brachium/route
 $(TOP)/route.odb $(TOP)/route.def &: $(TOP)/route.inputs
 	$(PNR) flow/brachium/route.tcl 2>&1 | tee $(TOP)/route.log
 
+# hold on the extracted routed layout, by buffers and an incremental route
+eco-brachium: $(TOP)/eco.odb
+
+$(TOP)/eco.inputs: $(TOP)/route.odb $(TOP_SDC) $(TOP_LAYOUT) flow/brachium/eco.tcl FORCE
+	$(call hash_with_partition,$(PARTITION_VIEWS))
+
+$(TOP)/eco.odb $(TOP)/eco.def &: $(TOP)/eco.inputs
+	$(PNR) flow/brachium/eco.tcl 2>&1 | tee $(TOP)/eco.log
+
 # fill, final timing and the GDS with the partition's own merged in
 gds-brachium: $(TOP)/final.gds $(TOP)/final.png
 
-$(TOP)/final.inputs: $(TOP)/route.odb $(TOP_SDC) $(TOP_LAYOUT) flow/brachium/finish.tcl \
+$(TOP)/final.inputs: $(TOP)/eco.odb $(TOP_SDC) $(TOP_LAYOUT) flow/brachium/finish.tcl \
 		flow/common/stream.py FORCE
 	$(call hash_with_partition,$(PARTITION_VIEWS) $(CORR)/final.gds)
 

@@ -93,6 +93,114 @@ proc place_core_root {centre_x centre_y} {
     place_on_row $gate $x $y
     puts "clock root: [$gate getName] for $name"
   }
+
+  # The gates of the top's own register groups stand in a row through the
+  # root, so that the spine's long branches run only behind an open gate.
+  # A memory's clock runs always, so the gate of its registers stands beside
+  # the memory's clock pin, at the end of that branch.
+  set partition_gates {}
+  foreach {name place} $::corr_places {
+    lappend partition_gates [partition_gate $name]
+  }
+  set memory_gates [memory_gates]
+  set root_net [[$core_mux findITerm X] getNet]
+  set group_gates {}
+  foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst findITerm GCLK] ne "NULL" && $inst ni $partition_gates && ![dict exists $memory_gates $inst]} {
+      lappend group_gates $inst
+    }
+  }
+  set group_gates [lsort -command compare_names $group_gates]
+  set index 0
+  foreach gate $group_gates {
+    set side [expr {$index % 2 ? 1 : -1}]
+    set x [expr {$centre_x + $side * ($::root_spacing + $::group_gate_pitch * ($index / 2 + 1))}]
+    place_on_row $gate $x $centre_y
+    puts "clock root: [$gate getName] beside the root"
+    incr index
+  }
+  dict for {gate memory} $memory_gates {
+    lassign [beside_clock_pin $memory] x y
+    place_on_row $gate $x $y
+    puts "clock gate: [$gate getName] beside the clock pin of [$memory getName]"
+  }
+  if {$index == 0 || [dict size $memory_gates] == 0} {
+    error "the top's register groups have no clock gates on the core root"
+  }
+}
+
+# the clock pins of a memory macro, from its timing view
+proc memory_clock_pins {inst} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells [get_full_name_of $inst]]] {
+    if {[get_property $pin is_clock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc get_full_name_of {inst} {
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] [$inst getName]]
+}
+
+# memory macros of the top, and the clock gate of the registers that drive
+# each one's inputs
+proc memory_gates {} {
+  set block [ord::get_db_block]
+  set gates [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![get_property [get_cells [get_full_name_of $inst]] is_memory]} {
+      continue
+    }
+    set found {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set cell [driver_of [$iterm getNet]]
+      while {$cell ne "NULL" && [$cell findITerm CLK] eq "NULL" && [$cell findITerm A] ne "NULL" && [$cell findITerm X] ne "NULL"} {
+        set cell [driver_of [[$cell findITerm A] getNet]]
+      }
+      if {$cell eq "NULL" || [$cell findITerm CLK] eq "NULL" || [$cell findITerm GCLK] ne "NULL"} {
+        continue
+      }
+      set gate [driver_of [[$cell findITerm CLK] getNet]]
+      while {$gate ne "NULL" && [$gate findITerm GCLK] eq "NULL" && [$gate findITerm A] ne "NULL"} {
+        set gate [driver_of [[$gate findITerm A] getNet]]
+      }
+      if {$gate ne "NULL" && [$gate findITerm GCLK] ne "NULL"} {
+        lappend found $gate
+      }
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] != 1} {
+      error "[$inst getName]: its input registers sit behind [llength $found] clock gates, not one"
+    }
+    dict set gates [lindex $found 0] $inst
+  }
+  return $gates
+}
+
+# a point on the rows just outside a macro's halo, facing its clock pin
+proc beside_clock_pin {inst} {
+  set iterm [$inst findITerm [get_property [lindex [memory_clock_pins $inst] 0] lib_pin_name]]
+  set box [$iterm getBBox]
+  set pin_x [microns_of [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set pin_y [microns_of [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set outline [$inst getBBox]
+  set low [microns_of [$outline yMin]]
+  set high [microns_of [$outline yMax]]
+  set offset [expr {$::macro_halo + $::memory_gate_gap}]
+  if {$pin_y - $low < $high - $pin_y} {
+    return [list $pin_x [expr {$low - $offset - 3.78}]]
+  }
+  return [list $pin_x [expr {$high + $offset}]]
+}
+
+proc compare_names {first second} {
+  return [string compare [$first getName] [$second getName]]
 }
 
 # fabric mux at the middle of the registers that it clocks
@@ -266,7 +374,7 @@ proc clock_sinks {clock} {
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
     set inst [$pin instance]
-    if {[get_property $inst is_macro] || [get_pins -quiet [get_full_name $inst]/GCLK] ne ""} {
+    if {[get_property $inst is_macro] || [get_property $inst is_memory] || [get_pins -quiet [get_full_name $inst]/GCLK] ne ""} {
       continue
     }
     lappend pins $pin
@@ -319,7 +427,8 @@ proc clock_figures {} {
     }
   }
   set fabric_mux [[ord::get_db_block] findInst u_clk_ctrl.u_fab_mux.u_cell]
-  lappend lines [format "scan clock, core less fabric %.3f ns" [scan_root_gap [root_mux] $fabric_mux]]
+  lappend lines [format "scan clock, core less fabric %.3f ns fast, %.3f slow" \
+    [scan_root_gap [root_mux] $fabric_mux fast] [scan_root_gap [root_mux] $fabric_mux slow]]
   return [list $lines [expr {$pin_worst <= $::partition_pin_budget && $top_worst <= $::top_sink_budget}]]
 }
 
@@ -338,13 +447,13 @@ proc buffer_clock_port {port} {
 }
 
 # tree latency below a root mux, the mean over its registers
-proc latency_below {mux clock} {
-  lassign [clock_arrival [$mux getName]/X $clock slow] early late
+proc latency_below {mux clock corner} {
+  lassign [clock_arrival [$mux getName]/X $clock $corner] early late
   set root [expr {($early + $late) / 2.0}]
   set total 0.0
   set sinks [clock_sinks $clock]
   foreach pin $sinks {
-    lassign [clock_arrival $pin $clock slow] early late
+    lassign [clock_arrival $pin $clock $corner] early late
     set total [expr {$total + ($early + $late) / 2.0}]
   }
   return [expr {$total / [llength $sinks] - $root}]
@@ -353,41 +462,242 @@ proc latency_below {mux clock} {
 # how much later the scan clock reaches the core registers than the fabric
 # registers in shift, measured in func, where scan_clk is data launched by
 # core_clk
-proc scan_root_gap {core_mux fabric_mux} {
-  lassign [clock_arrival [$core_mux getName]/A1 core_clk slow] early late
+proc scan_root_gap {core_mux fabric_mux corner} {
+  lassign [clock_arrival [$core_mux getName]/A1 core_clk $corner] early late
   set core_input [expr {($early + $late) / 2.0}]
-  lassign [clock_arrival [$fabric_mux getName]/A1 core_clk slow] early late
+  lassign [clock_arrival [$fabric_mux getName]/A1 core_clk $corner] early late
   set fabric_input [expr {($early + $late) / 2.0}]
-  return [expr {$core_input + [latency_below $core_mux core_clk] \
-    - $fabric_input - [latency_below $fabric_mux fab_clk]}]
+  return [expr {$core_input + [latency_below $core_mux core_clk $corner] \
+    - $fabric_input - [latency_below $fabric_mux fab_clk $corner]}]
 }
 
 # In shift the scan clock drives both roots, and the fabric tree is far
 # shorter than the core tree, which costs hold on every path between them.
-# A chain of buffers ahead of the fabric mux's scan input makes up the
-# difference.
+# A chain of buffers ahead of the fabric mux's scan input delays the fabric
+# registers until hold from the fabric to the core is no worse than hold the
+# other way, at the fast corner in shift.
+proc shift_hold {from to} {
+  with_output_to_variable text [list report_checks -path_delay min -scene shift_fast \
+    -from $from -to $to -format end -digits 4]
+  if {![regexp {\s(-?[0-9]+\.[0-9]+)\s+\((MET|VIOLATED)\)} $text -> slack]} {
+    error "no shift hold path between the core and fabric registers"
+  }
+  return $slack
+}
+
 proc balance_scan_roots {} {
   set block [ord::get_db_block]
-  set core_mux [root_mux]
   set fabric_mux [$block findInst u_clk_ctrl.u_fab_mux.u_cell]
   lassign [$fabric_mux getLocation] x y
   set location [list [microns_of $x] [microns_of $y]]
+  set core [all_registers -clock core_clk -cells]
+  set fabric [all_registers -clock fab_clk -cells]
   set chain {}
-  estimate_parasitics -placement
-  set gap [scan_root_gap $core_mux $fabric_mux]
-  set step 0.0
-  while {$gap > $step / 2.0} {
+  while {1} {
+    estimate_parasitics -placement
+    set inward [shift_hold $fabric $core]
+    set outward [shift_hold $core $fabric]
+    if {$inward >= $outward - $::scan_delay_step} {
+      break
+    }
     if {[llength $chain] >= $::scan_delay_limit} {
-      error [format "the scan roots are still %.3f ns apart" $gap]
+      error [format "shift hold is still %.3f ns into the core and %.3f ns out of it" $inward $outward]
     }
     set buffer [insert_buffer -load_pins [list [$fabric_mux getName]/A1] -buffer_cell $::scan_delay_buffer \
       -buffer_name scan_delay -net_name scan_delay -location $location]
     lappend chain [$block findInst [get_full_name $buffer]]
-    set previous $gap
-    estimate_parasitics -placement
-    set gap [scan_root_gap $core_mux $fabric_mux]
-    set step [expr {$previous - $gap}]
   }
-  puts [format "scan roots: %d buffers ahead of the fabric mux, %.3f ns apart" [llength $chain] $gap]
+  puts [format "scan roots: %d buffers ahead of the fabric mux; shift hold %.3f ns into the core, %.3f ns out of it" \
+    [llength $chain] $inward $outward]
   return $chain
 }
+
+# Memory clock pins leave the core root before the trees are built, or the
+# builder pads them to the latency of the registers behind their gate.
+proc detach_memory_clocks {} {
+  set detached [dict create]
+  dict for {gate memory} [memory_gates] {
+    set iterms {}
+    foreach pin [memory_clock_pins $memory] {
+      set iterm [$memory findITerm [get_property $pin lib_pin_name]]
+      $iterm disconnect
+      lappend iterms $iterm
+    }
+    dict set detached $gate $iterms
+  }
+  return $detached
+}
+
+# each memory's clock pins join the net at its gate's clock input, so they
+# come ahead of the gate and the buffered tree behind it
+proc attach_memory_clocks {detached} {
+  dict for {gate iterms} $detached {
+    set net [[$gate findITerm CLK] getNet]
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+  }
+}
+
+# worst slack over some pins, from the endpoint report
+proc worst_pin_slack {pins corner path_delay} {
+  with_output_to_variable text [list report_checks -path_delay $path_delay -scene $corner \
+    -to $pins -format end -group_path_count 100000 -digits 4]
+  set worst ""
+  foreach line [split $text \n] {
+    if {[regexp {\s(-?[0-9]+\.[0-9]+)\s+\((MET|VIOLATED)\)} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "no $path_delay paths to [llength $pins] pins at $corner"
+  }
+  return $worst
+}
+
+# the library hold time at one memory input, from its worst hold path
+proc memory_hold_time {pin corner} {
+  with_output_to_variable text [list report_checks -path_delay min -scene $corner -to $pin -digits 4]
+  if {![regexp {(-?[0-9.]+)\s+[-0-9.]+\s+library hold time} $text -> hold]} {
+    error "no library hold time at $pin"
+  }
+  return $hold
+}
+
+# a register that drives a memory's inputs
+proc memory_register {memory} {
+  foreach iterm [$memory getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set cell [driver_of [$iterm getNet]]
+    while {$cell ne "NULL" && [$cell findITerm CLK] eq "NULL" && [$cell findITerm A] ne "NULL" && [$cell findITerm X] ne "NULL"} {
+      set cell [driver_of [[$cell findITerm A] getNet]]
+    }
+    if {$cell ne "NULL" && [$cell findITerm CLK] ne "NULL" && [$cell findITerm GCLK] eq "NULL"} {
+      return $cell
+    }
+  }
+  error "[$memory getName]: no register drives its inputs"
+}
+
+# data inputs of a memory that registers drive
+proc memory_data_pins {memory} {
+  set pins {}
+  foreach iterm [$memory getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set cell [driver_of [$iterm getNet]]
+      if {$cell ne "NULL" && ![$cell isBlock]} {
+        lappend pins [get_full_name_of $memory]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return [get_pins $pins]
+}
+
+# how far a memory's clock must come ahead of its registers' for hold: the
+# library hold time and the uncertainty, less the data's own delay from the
+# register's clock pin, over the inputs that registers drive; read with
+# ideal clocks, before the tree
+proc memory_hold_need {pins corner} {
+  set need ""
+  foreach pin $pins {
+    with_output_to_variable text [list report_checks -path_delay min -scene $corner -to $pin -digits 4]
+    if {![regexp {(-?[0-9.]+)\s+[-0-9.]+\s+library hold time} $text -> hold]} {
+      continue
+    }
+    if {![regexp {(-?[0-9.]+)\s+data arrival time} $text -> arrival]} {
+      error "no data arrival at [get_full_name $pin]"
+    }
+    set uncertainty 0.0
+    regexp {(-?[0-9.]+)\s+[-0-9.]+\s+clock uncertainty} $text -> uncertainty
+    set pin_need [expr {$hold + $uncertainty - $arrival}]
+    if {$need eq "" || $pin_need > $need} {
+      set need $pin_need
+    }
+  }
+  if {$need eq ""} {
+    error "no hold check at any data input of the memory"
+  }
+  return $need
+}
+
+# how much later the registers behind a memory's gate are clocked than the
+# gate's clock input, at one corner
+proc gate_advance {gate memory corner} {
+  set register_pin [get_full_name_of [memory_register $memory]]/CLK
+  set gate_pin [get_full_name_of $gate]/CLK
+  lassign [clock_arrival $register_pin core_clk $corner] register_early register_late
+  lassign [clock_arrival $gate_pin core_clk $corner] gate_early gate_late
+  return [expr {$register_early - $gate_late}]
+}
+
+# A memory's clock pins will join its gate's clock input, so its registers
+# must be clocked later than the gate's input by the memory's hold time, the
+# uncertainty and the repair margin, at slow and fast. Delay buffers go in
+# behind the gate before the root tree is built, and the builder, which
+# balances the registers, then clocks the gate earlier by as much.
+proc delay_memory_gates {needs} {
+  set lines {}
+  set_propagated_clock [all_clocks]
+  dict for {gate memory} [memory_gates] {
+    set location [list [microns_of [lindex [$gate getLocation] 0]] [microns_of [lindex [$gate getLocation] 1]]]
+    set count 0
+    while {1} {
+      estimate_parasitics -placement
+      set short 0
+      set advance {}
+      foreach corner {fast slow} {
+        set target [expr {[dict get $needs $memory $corner] + $::memory_hold_margin}]
+        lappend advance [gate_advance $gate $memory $corner] $target
+        if {[lindex $advance end-1] < $target} {
+          set short 1
+        }
+      }
+      if {!$short} {
+        break
+      }
+      if {$count >= $::memory_delay_limit} {
+        error [format "%s: %d delay buffers and its registers are still only %.3f ns behind its gate at fast" \
+          [$memory getName] $count [lindex $advance 0]]
+      }
+      set net [[$gate findITerm GCLK] getNet]
+      insert_buffer -net [$net getName] -buffer_cell $::memory_delay_buffer \
+        -buffer_name memory_delay -net_name memory_delay -location $location
+      incr count
+    }
+    lappend lines [format "memory %-24s registers behind the gate input %.3f ns fast (need %.3f), %.3f slow (need %.3f); %d delay buffers" \
+      [$memory getName] {*}$advance $count]
+  }
+  return $lines
+}
+
+# hold and write setup at a memory's inputs, and setup of its read capture
+proc memory_figures {} {
+  set lines {}
+  dict for {gate memory} [memory_gates] {
+    set pins [memory_data_pins $memory]
+    set name [$memory getName]
+    set memory_pin [get_full_name [lindex [memory_clock_pins $memory] 0]]
+    set register_pin [get_full_name_of [memory_register $memory]]/CLK
+    set ahead {}
+    foreach corner {fast slow} {
+      lassign [clock_arrival $memory_pin core_clk $corner] early late
+      lassign [clock_arrival $register_pin core_clk $corner] register_early register_late
+      lappend ahead [expr {$register_early - $late}]
+    }
+    with_output_to_variable text [list report_checks -path_delay max -scene slow \
+      -through [get_pins [get_full_name_of $memory]/A_DOUT*] -format end -digits 4]
+    if {![regexp {\s(-?[0-9]+\.[0-9]+)\s+\((MET|VIOLATED)\)} $text -> read_slow]} {
+      error "$name: no read path"
+    }
+    lappend lines [format "memory %-24s clock ahead of its registers %.3f ns fast, %.3f slow" $name {*}$ahead]
+    lappend lines [format "memory %-24s hold %.3f fast, %.3f slow; write setup %.3f slow; read capture setup %.3f slow" \
+      $name [worst_pin_slack $pins fast min] [worst_pin_slack $pins slow min] \
+      [worst_pin_slack $pins slow max] $read_slow]
+  }
+  return $lines
+}
+

@@ -69,6 +69,13 @@ foreach inst $hand_built {
 # builder balances them against the top's registers with the partitions'
 # insertion delay counted.
 set core_root [[[root_mux] findITerm X] getNet]
+set hold_needs [dict create]
+dict for {gate memory} [memory_gates] {
+  foreach corner {fast slow} {
+    dict set hold_needs $memory $corner [memory_hold_need [memory_data_pins $memory] $corner]
+  }
+}
+set detached [detach_memory_clocks]
 set fabric_root [[[$block findInst u_clk_ctrl.u_fab_mux.u_cell] findITerm X] getNet]
 set gated_nets [inferred_gate_nets]
 
@@ -83,15 +90,14 @@ if {[llength $gated_nets]} {
   clock_tree_synthesis -clk_nets $gated_nets \
     -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size {*}$tree_options
 }
+set memory_lines [delay_memory_gates $hold_needs]
+foreach line $memory_lines {
+  puts $line
+}
 clock_tree_synthesis -clk_nets [list [$core_root getName] [$fabric_root getName]] \
   -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size {*}$tree_options
 report_cts -out_file $build_dir/cts_tree.rpt
-
-# scan clock roots
-foreach inst [balance_scan_roots] {
-  set_dont_touch [$inst getName]
-}
-detailed_placement
+attach_memory_clocks $detached
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -100,10 +106,16 @@ set_propagated_clock [all_clocks]
 add_shift_mode
 estimate_parasitics -placement
 
+# scan clock roots
+foreach inst [balance_scan_roots] {
+  set_dont_touch [$inst getName]
+}
+detailed_placement
+
 # repairs behind the tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 check_placement -verbose
 global_connect
@@ -117,7 +129,7 @@ report_checks -path_delay max -scene slow -group_path_count 10 -format full_cloc
 report_checks -path_delay min -scene fast -group_path_count 10 -format full_clock_expanded \
   -digits 3 > $build_dir/cts_hold.rpt
 lassign [clock_figures] clock_lines within_budget
-stage_figures cts $clock_lines
+stage_figures cts [concat $clock_lines $memory_lines [memory_figures]]
 if {!$within_budget} {
   error "clock insertion is over its budget"
 }

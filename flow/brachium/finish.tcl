@@ -1,7 +1,7 @@
 source flow/brachium/settings.tcl
 source flow/brachium/clock_root.tcl
 set_thread_count $threads
-load_stage route
+load_stage eco
 
 # fill and supply
 filler_placement $fill_cells

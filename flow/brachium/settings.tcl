@@ -99,8 +99,16 @@ set spine_strap_pitch 75.6
 set sram_strap_width 2.0
 set sram_strap_pitch 12.0
 
-# clock root
+# clock root, with the partition gates at the corners of a square about it
+# and the top's group gates in a row through it
 set root_spacing 12.0
+set group_gate_pitch 10.0
+set memory_gate_gap 4.0
+
+# delay behind a memory's gate, while its write paths keep this much setup
+set memory_delay_buffer sg13g2_buf_2
+set memory_delay_limit 12
+set memory_setup_floor 0.3
 
 # clock tree, with a buffered trunk from the west pin to the root and one
 # buffer on each partition branch
@@ -111,12 +119,28 @@ set branch_rows 6
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set scan_delay_buffer sg13g2_buf_2
-set scan_delay_limit 16
+set scan_delay_limit 40
+set scan_delay_step 0.02
 set partition_pin_budget 2.3
 set top_sink_budget 4.5
 
-# hold into the dump buffers needs a margin in the repairs behind the tree
-set hold_margin 0.1
+# Hold repairs behind the tree keep a small margin, and the ECO on the
+# routed layout mends what the routed wires take from it. The dump memories'
+# clocks come ahead of their registers by their hold need and a larger
+# margin, since their inputs are the most numerous hold ends.
+set hold_margin 0.05
+set memory_hold_margin 0.1
+set eco_hold_margin 0.03
+
+# Hold repair pads only the ends that miss its margin. Left to itself it
+# keeps slack in hand at ends that already meet it too, which added some
+# 500 buffers after global route for four ends under the margin. The switch
+# is an option of the layout tool's repair alone, so it comes from the tool
+# layer.
+set hold_options {}
+if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+  set hold_options $::env(HOLD_REPAIR_ARGS)
+}
 
 # placement
 set place_density 0.55

@@ -1,0 +1,64 @@
+source flow/brachium/settings.tcl
+source flow/brachium/clock_root.tcl
+set_thread_count $threads
+load_stage route
+
+set block [ord::get_db_block]
+
+# hold on the extracted wires of the routed layout
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/eco_before.spef
+read_spef $build_dir/eco_before.spef
+set hold_before [sta::worst_slack -min]
+set shift_before [sta::worst_slack -min -scene shift_fast]
+
+# Port buffers' wires are estimated longer than they route, so a few input
+# paths lose hold from global route to the extracted layout. They get their
+# buffers here, and only the nets that the buffers and the moved cells touch
+# are routed again.
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
+detailed_placement
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend touched $net
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/eco_antenna.rpt
+
+write_db $build_dir/eco.odb
+write_def $build_dir/eco.def
+
+set channel [open $build_dir/eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/eco.spef
+read_spef $build_dir/eco.spef
+lassign [clock_figures] clock_lines
+stage_figures eco [concat [list \
+  [format "hold before the ECO         %.3f ns, shift %.3f ns" $hold_before $shift_before] \
+  "nets routed again           [llength $touched]" \
+  "router violations          $violations"] $clock_lines]
