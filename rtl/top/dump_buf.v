@@ -128,6 +128,13 @@ module dump_buf (
     end
   end
 
+  // The macro is clocked on every cycle, so its BIST port may take over only
+  // with both memory enables low at the macro's edges on either side.
+  wire memory_enables = (men | macro_men) & ~test_mode;
+
+  bist_switch_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+    $changed(macro_en) |-> !memory_enables && !$past(memory_enables));
+
   // memory
   wire [63:0] dout;
 
