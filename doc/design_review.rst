@@ -185,9 +185,72 @@ covers each row is named in the test plan (``doc/verification.rst``).
        of ``HRESETn``, and is timed as a bus input; the fabric domain takes
        it without a synchronizer. The core domain still sees it through one.
      - bench ``fab_reset``, early sign-off of the top (constraints)
+   * - C1
+     - ``in_stage`` gated on an accepted transfer, with no port allowed in an
+       enable, opens a cycle late and takes undefined data, or adds a stage
+       (latency 16). A deal valid set at edge ``t`` stays high behind the
+       closed gate, so a partition takes bin ``b`` twice and its clock never
+       stops.
+     - serious
+     - Every gated group also loads while any of its own valid or strobe
+       bits is set, so each returns to zero on the next edge. ``in_stage``
+       takes ``in_valid`` and ``in_ready`` from the port into its gate
+       enable, timed against the input budget.
+     - bench ``workload`` and ``idle`` on RTL and netlists; extra bench
+       ``gaps``; clock gating checks in sign-off and flat timing at slow and
+       fast
+   * - C2
+     - The AHB slave gated on a selected transfer gets no edge in data
+       phases and wait states: a read waiting on the bridge never completes,
+       the two-cycle ERROR response stalls, and a write followed by IDLE is
+       lost.
+     - serious
+     - Enable = an address phase from the ports, or the slave's own state
+       from that phase until the cycle after ``ahb_hreadyout`` returns high
+       (state not ready, a write or access strobe, or ``ahb_hresp``).
+     - bench ``host``, ``calib`` and ``sequence``; extra bench ``ahb`` and
+       ``dump_read``
+   * - C3
+     - The single-port dump macro's pins split between a write group and a
+       read group: after the last dump word the gate closes with the memory
+       and write enables high (word 511 written again each cycle,
+       ``BIST_EN`` switching with an enable high); MBIST compares read a
+       capture row that never loads; a host read gets no edge for its
+       capture row.
+     - serious
+     - One gate for each dump buffer's pin registers and capture row. Enable
+       = the dump window (``DUMP_BUSY``, from the dump pass's deal record to
+       16 cycles past its last bin), a host read until its capture row has
+       loaded, or BIST active, plus one trailing cycle in which the enables
+       return to zero.
+     - bench ``calib``, ``mbist`` and ``mbist_fault``; extra bench
+       ``mbist_after_dump`` and ``dump_read``, and its assertion on the
+       memory enables around each ``A_BIST_EN`` edge in every run
+   * - C4
+     - If the output registers lost their asynchronous reset when gated, a
+       core reset mid-burst would leave the last result on ``res_data``
+       until the next result.
+     - minor
+     - Registers keep their asynchronous resets, the output registers among
+       them.
+     - bench ``core_reset``
+   * - C5
+     - The release-1.0 bench counts one clock edge at each dump macro in
+       every core cycle. A gate on the macro's clock, as the plan drew it,
+       fails that bench, which cannot change.
+     - serious
+     - The dump macro's clock pins stay on the free-running core clock, and
+       the gate stops its registers alone. The gate stands beside the
+       macro's clock pin, and the macro takes the gate's input clock, so it
+       is still clocked ahead of its registers. C3's trailing cycle keeps
+       every enable low while the gate is closed.
+     - bench ``idle``, ``calib`` and ``test_mode`` (clock edge counts); extra
+       bench assertion on the memory enables
 
 Rows S1 to S3 were found later by reading the plan, and the interface
 specification (``doc/interface.rst``) settles them. Rows L1 to L4 come from
 the review of the change to three lanes, which the first synthesis called
 for (``runs/001-lanes.rst``). Row A1 is a change of the reset plan that the
-testbench's ``fab_reset`` run called for.
+testbench's ``fab_reset`` run called for. Rows C1 to C4 come from the
+review of the clock gating change of release 1.1, and row C5 from building
+it against the release-1.0 bench.

@@ -632,6 +632,24 @@ Where requests meet
    * - a sticky bit set and cleared in the same cycle
      - the bit stays set
 
+Clock gating
+------------
+
+The top stops the clocks of its own register groups while they hold their
+values: the input stage, the result merge, each dump buffer, the MBIST
+controller, the core half of the host bridge and the AHB slave (release
+1.1). Nothing changes at a port. ``in_ready``, the latency of 15 cycles,
+``res_valid``, ``res_bin`` and ``res_data`` (zero between results), the AHB
+responses with their wait states and ERROR cycles, ``ahb_irq``, every
+register value, the length of an MBIST run and the effect of each reset are
+those of release 1.0 in every cycle.
+
+Each dump buffer's memory is clocked on every core cycle. Both of its memory
+enables are low whenever the buffer has no dump, host read or MBIST work,
+and its BIST enable switches only with both memory enables low in the
+cycle before and the cycle after. In test mode every gate passes every edge
+of ``scan_clk``, as the next section gives.
+
 Test mode
 ---------
 

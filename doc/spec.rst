@@ -620,10 +620,108 @@ output feeds a gate. A partition's clock runs for a fixed number of cycles
 after each bin dealt to it, while host, BIST or dump work for it is pending,
 during reset and for 16 cycles after it, and always in test mode. Under a
 full stream every partition receives a bin every 8 cycles and its clock never
-stops. The top's wide registers are gated by inferred clock gates with a test
-enable. This gating is what keeps the idle power of the standard cells
+stops. The top's own registers are gated by group, as the next section
+gives. This gating is what keeps the idle power of the standard cells
 within 15% of full load, which is measured on the routed netlist (see
 ``runs/``).
+
+Gating of the top's registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 clocked every register of the top on every cycle, so the top
+took 10.32 mW of standard-cell power with no bins flowing, 8.44 mW of it in
+groups that held their values (``runs/010-idle-power-1.0.rst``). From
+release 1.1 each group below has a clock gate (``clock_gate``, an
+``sg13g2_slgcp_1`` with ``test_mode`` on its test enable) in ``clk_ctrl``.
+Each enable is a level that the group's own registers or the ports give,
+never a partition output. It is high for the group's event and while any of
+the group's own valid, strobe or enable bits is set, so every such bit
+returns to zero on the next edge and never stays high behind a closed gate.
+Registers keep their asynchronous resets, ``res_valid``, ``res_bin`` and
+``res_data`` among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Group
+     - Registers
+     - Enable
+   * - input stage
+     - launch register, ``bin_valid``, ``bin_mode``, sequence index
+     - a transfer (``in_valid`` and ``in_ready``) or any ``bin_valid`` bit
+   * - result merge
+     - ``res_valid``, ``res_bin``, ``res_data``
+     - results in flight (``EMPTY`` low) or ``res_valid``
+   * - dump buffer ``p``
+     - memory port and BIST registers, read capture row, fail flag
+     - ``DUMP_BUSY``, ``BIST_BUSY``, the host read strobe and two cycles after
+       it, and one trailing cycle after all of these
+   * - MBIST controller
+     - every register
+     - the host bridge in its decode cycle, ``BIST_BUSY``, and one trailing
+       cycle
+   * - host bridge, core half
+     - state, counters, access strobes, request and response fields
+     - a new request toggle after its synchronizer, a state other than idle,
+       the core half not ready, or the fabric half not live
+   * - AHB slave
+     - transfer state, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``,
+       ``CTRL``, the core access fields
+     - an address phase (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``),
+       a state other than ready, a write or access strobe, or ``ahb_hresp``
+
+The result merge can use ``EMPTY`` because a result reaches it exactly 15
+cycles after its bin's transfer, and the flight counter holds ``EMPTY`` low
+over those 15 edges. A dump pass writes each dump word in the same 15 edges
+after its bin, and ``DUMP_BUSY`` lasts 16 cycles past the pass's last bin.
+A host read of a dump buffer needs three edges: the memory's port
+registers, the memory's read, and the capture row. The trailing cycle lets
+the memory and write enables fall before the gate closes, so no enable is
+ever high while the gate is shut and ``*_BIST_EN`` never switches with an
+enable high. The AHB slave's clock runs from the accepted address phase
+until the cycle after ``ahb_hreadyout`` returns high, so data phases, wait
+states, both cycles of an ERROR response and the bridge's answer all get
+their edges.
+
+Ungated are the calibration sequencer, the input stage's occupancy and
+flight counters, ``in_ready`` and ``SEQ_ERR``, the partition gates' enables,
+the synchronizers and reset synchronizers, the AHB slave's status flags and
+``ahb_irq``, and the fabric half of the bridge, whose enabled registers
+synthesis gives gates of its own. The enable of the input stage comes from
+the ``in_valid`` port and is timed against the 3.8 ns input budget, the
+spine wire to the root and the gate's earlier clock. The other enables come
+from registers. Every enable path is timed by the clock gating checks at
+the slow and fast corners.
+
+The gates of the input stage, the result merge, the MBIST controller and the
+bridge stand in a row through the core root, beside the partition gates, so
+the spine's long branches run only behind an open gate. A dump memory's own
+clock pins stay on the free-running core clock: the memory is clocked on
+every core cycle, and its gate stops only its registers. That gate stands
+beside the memory's clock pin at the end of its branch, and the memory's
+clock pins join the gate's clock input, so the memory is clocked ahead of
+the buffered tree behind the gate.
+
+Dump memory clock
+~~~~~~~~~~~~~~~~~
+
+The dump memories need 0.32 to 0.36 ns of hold at the fast corner on their
+inputs, which in release 1.0 were met with several hundred hold buffers,
+because the memories' clocks arrived with their write registers'. The
+clock tree step now derives, for each dump memory, how much later its
+registers must be clocked than the memory: the memory's library hold time
+and the clock uncertainty, less the data's own delay from its register,
+plus a 0.1 ns margin, at slow and fast. It finds the memories and their
+gates by query (memory macros whose inputs are driven by registers behind
+one gate), takes the memories' clock pins off the root before the tree is
+built, and puts delay buffers behind each gate until its registers trail
+the gate's input by that amount. The tree builder balances the registers
+with the rest of the top, so the gate's input, and with it the memory,
+comes earlier by as much. The read capture row is then clocked later than
+the memory as well, which adds to the read path's 0.75 ns budget, while the
+write paths keep at least 0.3 ns of setup at slow (``memory_setup_floor``
+in the top's settings). The figures of each run are in ``runs/``.
 
 The top tree is balanced to the four partition clock pins, with the
 partition's insertion delay budget given as the latency behind each pin, and
@@ -931,6 +1029,12 @@ um at the sides and 26.46 um at top and bottom.
 From the freeze on, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit, and the outline changes only with the
 RTL.
+
+Release 1.1 changes the top's RTL after the freeze to gate its register
+groups (commit 07b3ae0). The reason is the idle power report of release
+1.0 (``runs/010-idle-power-1.0.rst``), which found 8.44 of the top's
+10.32 mW at idle in groups that loaded on every cycle. The partition's RTL,
+the ports and the outline are unchanged.
 
 Derived figures
 ---------------

@@ -693,10 +693,13 @@ proc memory_figures {} {
     if {![regexp {\s(-?[0-9]+\.[0-9]+)\s+\((MET|VIOLATED)\)} $text -> read_slow]} {
       error "$name: no read path"
     }
+    set write_slow [worst_pin_slack $pins slow max]
+    if {$write_slow < $::memory_setup_floor} {
+      error [format "%s: its write paths keep only %.3f ns of setup at slow" $name $write_slow]
+    }
     lappend lines [format "memory %-24s clock ahead of its registers %.3f ns fast, %.3f slow" $name {*}$ahead]
     lappend lines [format "memory %-24s hold %.3f fast, %.3f slow; write setup %.3f slow; read capture setup %.3f slow" \
-      $name [worst_pin_slack $pins fast min] [worst_pin_slack $pins slow min] \
-      [worst_pin_slack $pins slow max] $read_slow]
+      $name [worst_pin_slack $pins fast min] [worst_pin_slack $pins slow min] $write_slow $read_slow]
   }
   return $lines
 }

@@ -105,7 +105,7 @@ set root_spacing 12.0
 set group_gate_pitch 10.0
 set memory_gate_gap 4.0
 
-# delay behind a memory's gate, while its write paths keep this much setup
+# delay behind a memory's gate; its write paths must keep this much setup
 set memory_delay_buffer sg13g2_buf_2
 set memory_delay_limit 12
 set memory_setup_floor 0.3
