@@ -21,6 +21,42 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
+
+# partition outputs over the fanout limit, buffered at their pins, with a
+# diode beside each buffer as the route stage puts beside every gate that a
+# partition drives
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set dbu [$block getDbUnitsPerMicron]
+set output_buffers 0
+foreach {name place} $corr_places {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set gates 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne $antenna_cell} {
+        incr gates
+      }
+    }
+    if {$gates <= $max_fanout} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $partition_output_buffer \
+      -buffer_name partition_output -net_name partition_output -location [list $x $y]]
+    set diode [odb::dbInst_create $block $diode_master partition_output_diode[incr output_buffers]]
+    [$diode findITerm A] connect $net
+    $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $diode setPlacementStatus PLACED
+  }
+}
+puts "partition outputs over $max_fanout gates, buffered at their pins: $output_buffers"
+repair_design
+
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
 detailed_placement
 set touched {}
@@ -60,5 +96,6 @@ read_spef $build_dir/eco.spef
 lassign [clock_figures] clock_lines
 stage_figures eco [concat [list \
   [format "hold before the ECO         %.3f ns, shift %.3f ns" $hold_before $shift_before] \
+  "partition outputs buffered  $output_buffers" \
   "nets routed again           [llength $touched]" \
   "router violations          $violations"] $clock_lines]

@@ -132,6 +132,13 @@ set hold_margin 0.05
 set memory_hold_margin 0.1
 set eco_hold_margin 0.03
 
+# The partitions' timing views give their outputs no fanout limit, so the
+# repairs leave a net such as a partition's out_valid into the result merge
+# on the partition's port driver alone. The ECO buffers each partition
+# output with more gates than the kit cells' limit at its pin.
+set max_fanout 8
+set partition_output_buffer sg13g2_buf_4
+
 # Hold repair pads only the ends that miss its margin. Left to itself it
 # keeps slack in hand at ends that already meet it too, which added some
 # 500 buffers after global route for four ends under the margin. The switch
