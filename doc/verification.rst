@@ -319,6 +319,76 @@ with an error. A watchdog ends a run that does not finish in its time.
 The runs and their seeds are listed in the design description
 (``design.json``).
 
+Gating cases
+------------
+
+Release 1.1 gates the top's own registers (``doc/spec.rst``, Gating of the
+top's registers) and leaves the bench above as it was at release 1.0, so
+that it judges the unchanged function. The cases that it does not reach go
+into a second bench of the same top, ``brachium_gating_tb``
+(``tests/brachium_gating_tb.sv``), written from the interface specification
+with the same model, memory models and conventions. Sign-off runs it as an
+extra bench: its runs count for coverage and mutants while working, and not
+at a release, where the first bench alone judges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``gaps``
+     - Passes in correction mode, then a fresh and a dump pass in
+       calibration mode, each split into quarters with gaps of 1, 2 and 7
+       cycles between bins and a random mix of these.
+     - One result per bin in order at latency 15 with the model's data, no
+       extra ``res_valid``, each partition macro clocked on edges ``n + 1``
+       to ``n + 15`` and on none after ``n + 16``, no macro clock in the
+       200 cycles after a pass, and the partition clock stopped before at
+       least 56 of the 60 bins of the 7-cycle quarter.
+   * - ``ahb``
+     - Lone writes followed by IDLE and a read back, pairs separated by
+       IDLE, BUSY and another slave's wait states, back-to-back core
+       accesses, and 80 refused transfers (bad address, size or alignment,
+       writes to read-only registers and the dump windows, core accesses in
+       a core reset, refused commands, matrix access under a correction
+       stream and during MBIST).
+     - Each refused transfer answered with the two-cycle ERROR and followed
+       at once by a good transfer whose result is checked; IDLE and BUSY
+       answered OKAY with no wait.
+   * - ``dump_read``
+     - 15 dump reads while a dump pass runs, then all 512 words of all four
+       dump buffers, two in order under a calibration stream and two in
+       random order with IDLE and wait states.
+     - ERROR during the pass; every word's two halves against the model.
+   * - ``mbist_after_dump``
+     - 21 rounds of a dump pass with ``BIST_START`` sent as soon as bin 255
+       is taken: one with no fault, then one with a fault in each of the 20
+       macros.
+     - ``BIST_DONE``, ``BIST_FAIL`` zero, then exactly the faulted macro's
+       bit, and a correction stream after a reload.
+
+In every run of either bench, an assertion in each dump buffer
+(``bist_switch_quiet`` in ``rtl/top/dump_buf.v``) requires both memory
+enables at the macro to be low at the macro's clock edges on either side of
+a ``BIST_EN`` switch. It fired in the ``mbist`` run when ``BIST_EN`` was made
+to skip its port stage.
+
+Each check of the gating bench was seen to fail once. Seventeen faults were
+planted one at a time in copies of the gated RTL, among them a result merge
+gate without ``res_valid`` in its enable, an input stage gate that holds a
+deal valid, an AHB slave gate that stops after a write, a transfer in an
+ERROR's second cycle dropped, a dump read answered OKAY during a pass, a dump
+capture row with no edge for a host read, dump enables held high after the
+last word, ``BIST_EN`` falling with the last march enable, and dump buffer
+registers with no clock in MBIST. Every fault failed at least one run.
+These runs used a version of the bench that held the enable assertion
+itself, bound to the memory models; the assertion has since moved into the
+RTL, because a bench may not reach inside the design. Without it, each of the
+three enable faults was still caught by ``ahb``, ``dump_read`` or
+``gaps``.
+
 Figures
 -------
 
