@@ -140,7 +140,10 @@ Clocks
 ``core_clk`` runs on a trunk of five buffers, 300 um apart, to the core root
 mux (``u_clk_ctrl.u_core_mux``) at the die centre. The four partition clock
 gates stand beside the root, each 12 um towards its own partition, and drive
-matched branches to the partitions' clock pins. ``fab_clk`` runs down the
+matched branches to the partitions' clock pins. The gates of the top's own
+register groups stand in a row through the root, except each dump buffer's,
+which stands beside its memory's clock pin; the memory itself is clocked on
+every cycle, ahead of the registers behind that gate. ``fab_clk`` runs down the
 north channel to the fabric root mux (``u_clk_ctrl.u_fab_mux``), placed at
 the middle of the 210 fabric registers. With ``test_mode`` high both root
 muxes select ``scan_clk`` and the partition gates are held open. A chain of
@@ -752,7 +755,6 @@ Known limits
 * The release run leaves out the DRC deck's extra rules, as the release bars
   do at this size; the run before it ran them on the same layouts with no
   marker (``runs/008-clean-signoff.rst``).
-* The top's own registers are clock-gated only where synthesis inferred
-  gates, so they take most of the block's idle power.
-* The dump buffers' SRAMs need about 0.35 ns of hold on their inputs at the
-  fast corner, met with hold buffers on the write paths.
+* The partition's outputs change later at the fast corner than its port
+  budgets ask, because its last hold repair pads the output ports; the top's
+  paths from them rely on that (``runs/012-partition-output-fanout.rst``).

@@ -138,3 +138,33 @@ corner. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 305,423 and 165,121
+   * - ``010-idle-power-1.0``
+     - 20c428f
+     - ``brachium``
+     - idle power split, release 1.0 layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 165,121
+   * - ``011-top-gating-layout``
+     - c639e10
+     - ``brachium``
+     - detailed route and ECO
+     - +0.682 (flow)
+     - 0
+     - +0.049 (flow)
+     - 0 at global route
+     - 0
+     - 167,320
+   * - ``012-partition-output-fanout``
+     - 560dd1a
+     - ``corr``
+     - partition trial without padding, not adopted
+     - +0.650 (flow)
+     - 0
+     - +0.100 (flow)
+     - -
+     - 0
+     - 303,057
