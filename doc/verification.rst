@@ -498,6 +498,18 @@ without reaching inside the design.
    * - MBIST data background inverted
      - March C- passes a good memory and finds each planted fault with
        either background, and the memories are undefined after a run.
+   * - result merge gate enable with ``EMPTY`` stuck, so the gate never
+       closes (release 1.1)
+     - The merge registers load zeros whenever no result is due, which is
+       what they hold, so the extra edges change no output. Only power
+       shows it. The check's proof of equivalence did not finish at this
+       size.
+   * - a dump buffer's BIST read enable at the macro never reset (release
+       1.1)
+     - The register is loaded from its port stage at the first edge of the
+       march, before any read. A compare that its start value may cause in
+       the first cycles sets the fail flag, which the march's clear command
+       resets two cycles later, before any read is compared.
    * - BIST address bit inverted
      - The address change is a one-to-one mapping, under which March C-
        passes a good memory and still finds each planted fault.

@@ -5,7 +5,7 @@ Release 1.0
 with an empty build folder, beside the locked limits. It rebuilt both levels
 from the RTL to GDS, ran the sign-off command with the release bars on
 ``corr`` and then ``brachium``, made the idle power runs, ran every own check
-and built the hand-off. Commit 20c428f is tagged ``v1.0``.
+and built the hand-off. Release 1.0 is named by that commit, 20c428f.
 
 Verdicts
 --------

@@ -5,19 +5,19 @@ brachium,bench_latency_cycles,15
 brachium,bench_mbist_cycles,5132
 brachium,bench_power_from_ns,703639
 brachium,bench_power_to_ns,720705
-brachium,cell_area_um2,165121
+brachium,cell_area_um2,167320
 brachium,core_area_um2,2.03983e+06
 brachium,die_area_um2,8.55874e+06
-brachium,excepted_endpoints,812
+brachium,excepted_endpoints,820
 brachium,exceptions,12
-brachium,hold_slack_ns,0.084436
+brachium,hold_slack_ns,0.049633
 brachium,max_delays_ns,8.333
 brachium,period_ns,8.333
-brachium,power_mw,141.007
-brachium,setup_slack_ns,0.869768
-brachium,synth_cells,4586
-brachium,timed_endpoints,14085
-brachium,wire_length_um,2.12977e+06
+brachium,power_mw,135.965
+brachium,setup_slack_ns,0.77457
+brachium,synth_cells,4662
+brachium,timed_endpoints,14238
+brachium,wire_length_um,2.26069e+06
 corr,bench_bins_per_cycle,0.5
 corr,bench_cycles,93578
 corr,bench_latency_cycles,15
