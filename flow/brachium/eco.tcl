@@ -57,7 +57,16 @@ foreach {name place} $corr_places {
 puts "partition outputs over $max_fanout gates, buffered at their pins: $output_buffers"
 repair_design
 
+set_mode shift
+source constraints/mean_arrival.tcl
+set outside [at_mean_arrival scan_clk]
+set shift_inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -min [expr {-$eco_shift_input_margin}] $shift_inputs
+set_mode func
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
+set_mode shift
+set_input_delay {*}$outside -min 0.0 $shift_inputs
+set_mode func
 detailed_placement
 set touched {}
 foreach inst [$block getInsts] {

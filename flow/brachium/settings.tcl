@@ -132,6 +132,11 @@ set hold_margin 0.05
 set memory_hold_margin 0.1
 set eco_hold_margin 0.03
 
+# A chip's flat timing counts the shift inputs' hold budget from the mean
+# clock over both levels, which lies about 0.05 ns ahead of the top's own
+# mean at the fast corner, so the ECO judges those inputs with more in hand.
+set eco_shift_input_margin 0.06
+
 # The partitions' timing views give their outputs no fanout limit, so the
 # repairs leave a net such as a partition's out_valid into the result merge
 # on the partition's port driver alone. The ECO buffers each partition
