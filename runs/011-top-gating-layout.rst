@@ -111,10 +111,34 @@ violations 0).
      - ``eco`` stage on the routed layout
      - 108 (final)
      - hold met in every mode, router violations 0
+   * - 9
+     - partition outputs over the fanout limit buffered in the ECO
+       (``runs/012``)
+     - 108 (final)
+     - flat shift hold -0.016 ns at ``ahb_hwrite`` into ``start_write``
+   * - 10
+     - ECO margin 0.08 ns everywhere
+     - 240 (final)
+     - flat passes, but 132 buffers from the ECO
+   * - 11
+     - ECO margin 0.03 ns, shift inputs judged with 0.06 ns more
+     - 188 (final)
+     - flat timing passes in every mode at slow and fast
 
-Run 8 is the layout of release 1.1's figures (commit 497ab20 with the
-assertion of 732a585, which leaves the netlist unchanged). Its stage
-figures::
+Sign-off's record run on run 9's layout (commit 560dd1a) passed at both
+levels, and the project's flat timing then failed in shift at the fast
+corner by 0.016 ns, at six AHB inputs into the fabric registers. Flat timing
+counts a port's budget from the mean clock of both levels, which lies about
+0.05 ns ahead of the top's own mean, the one that sign-off and the flow use
+for the top alone. Raising the ECO's margin to 0.08 ns for every end cured
+it with 132 buffers, most on ends that were never short. The ECO now moves
+only the shift inputs' budget: it judges them with a minimum input delay of
+-0.06 ns from the top's mean clock while it repairs, and restores the budget
+after. Flat timing then passes in all six scenes, shift at fast with
++0.017 ns at a core-to-fabric path, and the ECO adds 80 buffers.
+
+Run 8 gives the stage figures of the gated layout; run 11 (commit 9a42438)
+is the layout of release 1.1. Run 8's figures::
 
    stage                      eco
    worst setup slack (slow)   0.682 ns
@@ -132,8 +156,9 @@ passed with setup +0.775 ns and hold +0.050 ns (shift, fast), against
 What is left
 ------------
 
-The top's 108 hold buffers are 11% of release 1.0's 966. Of them 25 come
-from the repair at placement, with ideal clocks, before the tree exists.
+The top's 188 hold buffers are 19.5% of release 1.0's 966. Of them 25 come
+from the repair at placement, with ideal clocks, before the tree exists,
+and 80 from the ECO, most for the shift inputs.
 The dump memories' clocks come about 0.27 ns further ahead at fast than
 their need, because the memory sits on its gate's clock input and the late
 and early arrivals differ there. That costs about 0.3 ns of insertion at

@@ -149,15 +149,15 @@ corner. A dash means the stage did not produce the figure.
      - -
      - 165,121
    * - ``011-top-gating-layout``
-     - c639e10
+     - 9a42438
      - ``brachium``
      - detailed route and ECO
-     - +0.682 (flow)
+     - +0.682 (flow), flat +0.611
      - 0
-     - +0.049 (flow)
+     - +0.049 (flow), flat +0.017 (shift)
      - 0 at global route
      - 0
-     - 167,320
+     - 167,935
    * - ``012-partition-output-fanout``
      - 560dd1a
      - ``corr``
