@@ -438,33 +438,40 @@ Mutants
 The sign-off mutation check (``--only lock,design,bench,mutants``) draws 30
 mutants over all modules and 20 more in control logic at each level. The
 table gives the mutants caught with the nine runs before ``test_mode`` was
-added and with the ten runs of ``design.json``. Proved equivalent and
-set-aside mutants are replaced by the check and are not counted.
+added, with the ten runs of ``design.json`` at release 1.0, and at release
+1.1 on the gated top, counted by the ten runs alone as at a release.
+Proved equivalent and set-aside mutants are replaced by the check and are
+not counted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 25 25
+   :widths: 22 14 20 22 22
 
    * - Level
      - Draw
      - Nine runs
-     - Ten runs
+     - Ten runs, 1.0
+     - Ten runs, 1.1
    * - ``brachium``
      - all
      - 27 of 30
      - 29 of 30
+     - 28 of 30
    * - ``brachium``
      - control
      - 16 of 20
+     - 17 of 20
      - 17 of 20
    * - ``corr``
      - all
      - 27 of 30
      - 28 of 30
+     - 28 of 30
    * - ``corr``
      - control
      - 14 of 20
      - 16 of 20
+     - 15 of 20
 
 The ``test_mode`` run catches the bypass mutants of the memory wrappers and
 of the core reset synchronizer, and a BIST memory enable held on.
