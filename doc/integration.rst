@@ -156,10 +156,11 @@ sinks, so the chip's tree must be balanced with the block's mean insertion
 delay counted behind its clock pins. The Liberty view carries that delay.
 The block's constraints allow 250 ps of setup and 50 ps of hold uncertainty,
 which must cover each clock's jitter at the pin. ``make check-insertion`` in
-the release run (commit 20c428f) measured 2.880 ns from the ``core_clk`` pin
-to the latest partition sink, 2.855 ns to the latest top sink, 1.535 ns to
-the latest partition pin and 1.384 ns from ``fab_clk`` to its latest sink, against the 5.1 ns
-limit at any flop or macro pin. Core accesses from the host complete only
+the release run of release 1.1 (commit 9a42438) measured 3.310 ns from the
+``core_clk`` pin to the latest partition sink, 3.283 ns to the latest top
+sink, 1.966 ns to the latest partition pin and 1.515 ns from ``fab_clk`` to
+its latest sink, against the 5.1 ns limit at any flop or macro pin. The dump
+memories' clock pins are the earliest top sinks, 1.699 ns from the pin. Core accesses from the host complete only
 while both clocks run, so ``core_clk`` must not stop while the host makes
 them.
 
