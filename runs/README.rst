@@ -168,3 +168,24 @@ corner. A dash means the stage did not produce the figure.
      - -
      - 0
      - 303,057
+   * - ``013-release-1.1``
+     - 560dd1a
+     - both
+     - recording run, SIGNOFF PASS at both levels with the DRC extra rules;
+       flat timing failed in shift by 0.016 ns
+     - partition +0.920, top +0.775
+     - 0
+     - partition +0.106, top +0.050
+     - 0
+     - 0
+     - 305,423 and 167,320
+   * - ``013-release-1.1``
+     - 9a42438
+     - both
+     - release, SIGNOFF PASS at both levels, every own check, hand-off
+     - partition +0.920, top +0.775, flat +0.611
+     - 0
+     - partition +0.106, top +0.050, flat +0.052 (+0.017 shift)
+     - 0
+     - 0
+     - 305,423 and 167,935
