@@ -747,6 +747,20 @@ and scan maps to the same folder. The hand-off target clears the folder
 first, so the maps are made after it. The block's sign-off state is given
 in the README.
 
+The constraints come as one copy for each level, mode and corner
+(``sdc/LEVEL_MODE_CORNER.sdc``, slow and fast). Each is the level's own
+constraint file with its sourced files inlined, and with every port budget
+counted from the register that sign-off counted it from at that corner, as
+its effective constraints name it. The register nearest the mean clock
+arrival differs between corners, so a single copy for both corners would
+shift the budgets of one of them. Load each copy with the SPEF of its corner
+(``spef/LEVEL_CORNER.spef``) and propagated clocks. ``make handoff`` checks
+that each named register lies within 0.010 ns of the mean clock arrival in a
+session of that corner alone, and that each copy reads back to the worst
+slacks it was written with; ``make handoff-sdc-selftest`` shows the first
+check failing on registers 0.05 ns and more from the mean. The worst slacks
+are in the second line of each copy.
+
 Known limits
 ------------
 

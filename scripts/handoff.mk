@@ -20,7 +20,7 @@ HANDOFF_FILES = \
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(level)_$(corner).lib)) \
 	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/netlist/$(level).v) $(HANDOFF)/netlist/brachium_flat.v \
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_RC_CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef)) \
-	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc))
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_RC_CORNERS),$(HANDOFF)/sdc/$(level)_$(mode)_$(corner).sdc)))
 
 HANDOFF_LINKS = $(foreach corner,$(HANDOFF_RC_CORNERS),$(HANDOFF_WORK)/link_$(corner).log)
 
@@ -29,7 +29,7 @@ define logged
 $(1) > $(2) 2>&1 || { tail -n 25 $(2); exit 1; }
 endef
 
-.PHONY: handoff handoff-files
+.PHONY: handoff handoff-files handoff-sdc-selftest
 
 # Nothing of the flow is a prerequisite, so that the hand-off can't start a
 # layout run; a missing database fails the copy or the session instead.
@@ -83,16 +83,38 @@ $(HANDOFF)/spef/%.spef:
 	@mkdir -p $(@D)
 	cp $(BUILD)/signoff/$(call handoff_level,$*)/parasitics/$(call signoff_rc_name,$(call handoff_corner,$*)).spef $@
 
-# constraints with the port budgets' reference registers written out, each
-# read back in a session of its own
+# constraints with the port budgets' reference registers written out, a copy
+# for each mode and corner: each takes the registers that sign-off resolved
+# at that corner, checks them against the mean clock arrival of a session of
+# that corner alone on its handed-off parasitics, and is read back in a
+# session of its own
+handoff_mode = $(word 2,$(subst _, ,$(1)))
+handoff_sdc_corner = $(word 3,$(subst _, ,$(1)))
+handoff_sdc_session = SDC_LEVEL=$(call handoff_level,$(1)) SDC_MODE=$(call handoff_mode,$(1)) \
+	SDC_CORNER=$(call handoff_sdc_corner,$(1)) SDC_OUT=$(HANDOFF_WORK)/$(1).sdc SDC_CORR_VIEWS=$(CORR) \
+	SDC_SPEF_DIR=$(HANDOFF)/spef \
+	SDC_SIGNOFF_SDC=$(BUILD)/signoff/$(call handoff_level,$(1))/timing/$(call handoff_mode,$(1))/$(call signoff_rc_name,$(call handoff_sdc_corner,$(1)))/effective.sdc
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_RC_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval \
+	$(HANDOFF)/sdc/$(level)_$(mode)_$(corner).sdc: $(HANDOFF)/spef/$(level)_$(corner).spef))))
+
 $(HANDOFF)/sdc/%.sdc:
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	@$(call logged,SDC_LEVEL=$(call handoff_level,$*) SDC_MODE=$(call handoff_corner,$*) SDC_STEP=resolve \
-		SDC_OUT=$(HANDOFF_WORK)/$*.sdc SDC_CORR_VIEWS=$(CORR) $(PNR) scripts/handoff/sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log)
-	@$(call logged,SDC_LEVEL=$(call handoff_level,$*) SDC_MODE=$(call handoff_corner,$*) SDC_STEP=verify \
-		SDC_OUT=$(HANDOFF_WORK)/$*.sdc SDC_CORR_VIEWS=$(CORR) $(PNR) scripts/handoff/sdc.tcl,$(HANDOFF_WORK)/sdc_$*_verify.log)
+	@$(call logged,$(call handoff_sdc_session,$*) SDC_STEP=resolve $(PNR) scripts/handoff/sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log)
+	@$(call logged,$(call handoff_sdc_session,$*) SDC_STEP=verify $(PNR) scripts/handoff/sdc.tcl,$(HANDOFF_WORK)/sdc_$*_verify.log)
 	@grep -h '^PASS' $(HANDOFF_WORK)/sdc_$*.log $(HANDOFF_WORK)/sdc_$*_verify.log
 	cp $(HANDOFF_WORK)/$*.sdc $@
+
+# The check of sign-off's registers must fail on registers far from the mean
+# clock arrival: the top's func copy at the slow corner, with sign-off's
+# constraints replaced by a planted file that names such registers
+handoff-sdc-selftest:
+	@mkdir -p $(HANDOFF_WORK)/selftest
+	@! $(call handoff_sdc_session,brachium_func_slow) SDC_OUT=$(HANDOFF_WORK)/selftest/brachium_func_slow.sdc \
+		SDC_SIGNOFF_SDC=tests/cases/handoff/other_registers.sdc \
+		SDC_STEP=resolve $(PNR) scripts/handoff/sdc.tcl > $(HANDOFF_WORK)/selftest/sdc.log 2>&1
+	@grep -h '^FAIL' $(HANDOFF_WORK)/selftest/sdc.log
+	@grep -q '^FAIL sdc brachium func slow: core_clk: sign-off.s register u_clk_ctrl.g_part.3..run_count.0.* over the tolerance' $(HANDOFF_WORK)/selftest/sdc.log
+	@echo "PASS handoff-sdc-selftest: a register 0.05 ns from the mean fails the copy"
 
 # the flat netlist links with the kit's views alone and takes the parasitics
 $(HANDOFF_WORK)/link_%.log: $(HANDOFF)/netlist/brachium_flat.v $(HANDOFF)/spef/corr_%.spef $(HANDOFF)/spef/brachium_%.spef

@@ -17,7 +17,7 @@ ORIGINS = [
     ("netlist/brachium_flat.v", "handoff", "netlist/corr.v then netlist/brachium.v, module corr defined once"),
     ("netlist/*.v", "handoff (scripts/handoff/netlist.tcl)", "build/LEVEL/final.odb, written without fill cells"),
     ("spef/*.spef", "signoff", "build/signoff/LEVEL/parasitics/CORNER.spef, sign-off's extraction, copied unchanged"),
-    ("sdc/*.sdc", "handoff (scripts/handoff/sdc.tcl)", "constraints/LEVEL/MODE.sdc with its sourced files inlined and the port budgets' reference registers resolved on build/LEVEL/final.odb"),
+    ("sdc/*.sdc", "handoff (scripts/handoff/sdc.tcl)", "constraints/LEVEL/MODE.sdc with its sourced files inlined and the port budgets counted from the registers that sign-off resolved at the SDC_CORNER corner (build/signoff/LEVEL/timing/MODE/, effective.sdc), each within 0.010 ns of the mean clock arrival in a session of that corner on the handed-off parasitics"),
     ("timing/*.rpt", "check-flat-timing", "scripts/flat_timing.tcl on sign-off's netlists and parasitics"),
     ("bist_map.tsv", "bist-map (scripts/bist_map.py)", "build/corr/ and build/brachium/ final.v and final.def"),
     ("scan_map.tsv", "scan-map (scripts/scan_map.py)", "build/corr/scan_map.tsv and build/brachium/scan_map.tsv, checked against the routed netlists"),
@@ -42,6 +42,9 @@ def origin(relative):
         if fnmatch.fnmatch(relative, pattern):
             name = os.path.splitext(os.path.basename(relative))[0]
             level, _, rest = name.partition("_")
+            if relative.startswith("sdc/"):
+                rest, _, sdc_corner = rest.partition("_")
+                source = source.replace("SDC_CORNER", sdc_corner)
             source = source.replace("LEVEL", level).replace("MODE", rest)
             source = source.replace("CORNER.spef", SIGNOFF_RC.get(rest, rest) + ".spef").replace("CORNER", rest)
             return made_by, source
@@ -96,8 +99,9 @@ def main():
     lines += [
         "# spef\tsign-off's extraction of each level's final layout (one RC model, capacitance scaled per corner),"
         " copied; read the partition's with read_spef -path u_corr0 to u_corr3",
-        "# sdc\tresolved copies: sourced files inlined, each at_mean_arrival call replaced by the reference register"
-        " it found on the routed level; clocks must be propagated; each copy read back to the same worst slacks",
+        "# sdc\tresolved copies, one for each mode and corner (LEVEL_MODE_CORNER.sdc): sourced files inlined, each"
+        " at_mean_arrival call replaced by the reference register that sign-off resolved at that corner; clocks must"
+        " be propagated; each copy read back to the same worst slacks",
         "# liberty\tone corner a session, from func constraints without driving cells; see each file's comment",
     ]
     for name in sorted(os.listdir(args.work)):

@@ -1,10 +1,16 @@
 set level $::env(SDC_LEVEL)
 set mode $::env(SDC_MODE)
+set corner $::env(SDC_CORNER)
 set step $::env(SDC_STEP)
 set out_file $::env(SDC_OUT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# the routed level at both corners, as its back end timed it
+# The routed level at one corner, with the parasitics handed off for it.
+# Sign-off resolves the port budgets' reference register in one session a
+# corner, and the register nearest the mean clock arrival differs between
+# corners, so the hand-off has a copy a corner. With both corners in one
+# session and the flow's own extraction read for both, the top's shift hold
+# read -0.013 ns at the slow corner, where sign-off reads it met.
 set corner_cells [dict create slow slow_1p08V_125C fast fast_1p32V_m40C]
 set corner_macros [dict create slow slow_1p08V_125C fast fast_1p32V_m55C]
 if {$level eq "corr"} {
@@ -12,18 +18,15 @@ if {$level eq "corr"} {
 } else {
   set masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
 }
-define_corners slow fast
-foreach corner {slow fast} {
-  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_cells $corner].lib
-  foreach master $masters {
-    read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_[dict get $corner_macros $corner].lib
-  }
-  if {$level eq "brachium"} {
-    read_liberty -corner $corner $::env(SDC_CORR_VIEWS)/corr_$corner.lib
-  }
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_cells $corner].lib
+foreach master $masters {
+  read_liberty $kit/sg13g2_sram/lib/${master}_[dict get $corner_macros $corner].lib
+}
+if {$level eq "brachium"} {
+  read_liberty $::env(SDC_CORR_VIEWS)/corr_$corner.lib
 }
 read_db build/$level/final.odb
-read_spef build/$level/final.spef
+read_spef $::env(SDC_SPEF_DIR)/${level}_$corner.spef
 set ::clock_tree_built 1
 
 proc slack_figures {} {
@@ -31,28 +34,46 @@ proc slack_figures {} {
 }
 
 proc fail {text} {
-  puts "FAIL sdc $::level $::mode: $text"
+  puts "FAIL sdc $::level $::mode $::corner: $text"
   exit 1
 }
 
 # a resolved copy reads back to the slacks it was resolved at
 if {$step eq "verify"} {
   set input [open $out_file]
-  regexp -line {^# slacks (\S+) (\S+)$} [read $input] -> setup hold
+  set found [regexp -line {^# slacks (\S+) (\S+)$} [read $input] -> setup hold]
   close $input
+  if {!$found} {
+    fail "$out_file has no slacks line"
+  }
   read_sdc $out_file
   set_propagated_clock [all_clocks]
   set measured [slack_figures]
   if {$measured ne [list $setup $hold]} {
     fail "slacks $measured read back, $setup $hold when resolved"
   }
-  puts "PASS sdc $level $mode: $out_file reads back to setup and hold slacks $measured ns"
+  puts "PASS sdc $level $mode $corner: $out_file reads back to setup and hold slacks $measured ns"
   exit 0
 }
 
-# The port budgets ask the sign-off tool's procedure for the register nearest
-# the mean clock arrival. It is wrapped here to note each answer, which the
-# copy then carries as plain words.
+# Sign-off's effective constraints of this mode and corner name the register
+# it counted each port budget from; the copy takes that register, so that it
+# states the budgets as sign-off judged them.
+set input [open $::env(SDC_SIGNOFF_SDC)]
+set signoff_lines [split [read $input] \n]
+close $input
+set signoff_pins [dict create]
+foreach line $signoff_lines {
+  if {[regexp {\-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    dict set signoff_pins $clock $pin 1
+  }
+}
+
+# This session finds the registers' clock arrivals with the sign-off tool's
+# own procedure for the mean; sign-off's register must lie within
+# arrival_tolerance of that mean here too. Sessions differ in the cell views
+# they read and in their timer, so the nearest register itself may differ.
+set arrival_tolerance 0.010
 source constraints/mean_arrival.tcl
 rename at_mean_arrival measured_at_mean_arrival
 set answers [dict create]
@@ -62,12 +83,48 @@ proc at_mean_arrival {clock} {
   if {$index < 0} {
     fail "no reference register for $clock, so its budgets would count from the ideal edge"
   }
-  lset words [expr {$index + 1}] [get_full_name [lindex $words [expr {$index + 1}]]]
+  set nearest [get_full_name [lindex $words [expr {$index + 1}]]]
+  if {![dict exists $::signoff_pins $clock]} {
+    fail "sign-off's constraints ($::env(SDC_SIGNOFF_SDC)) name no reference register for $clock"
+  }
+  set theirs [dict keys [dict get $::signoff_pins $clock]]
+  if {[llength $theirs] != 1} {
+    fail "sign-off's constraints name [llength $theirs] reference registers for $clock: [join $theirs {, }]"
+  }
+  set pin [lindex $theirs 0]
+  set arrivals [::clock_arrival::sinks $clock]
+  if {[dict size $arrivals] != 1} {
+    fail "[dict size $arrivals] corners loaded, one expected"
+  }
+  set times [lindex $arrivals 1]
+  set mean [::clock_arrival::mean $times]
+  set found ""
+  dict for {sink time} $times {
+    if {[get_full_name $sink] eq $pin} {
+      set found $time
+      break
+    }
+  }
+  if {$found eq ""} {
+    fail "sign-off's reference register $pin for $clock is no rising-edge register of $clock here"
+  }
+  set gap [expr {abs($found - $mean)}]
+  set note [format "%s: sign-off's register %s at %.4f ns, mean %.4f ns, %.4f ns apart; nearest here %s" \
+    $clock $pin $found $mean $gap $nearest]
+  if {$gap > $::arrival_tolerance} {
+    fail "$note; over the tolerance of $::arrival_tolerance ns"
+  }
+  dict set ::notes $clock $note
+  lset words [expr {$index + 1}] $pin
   dict set ::answers $clock $words
   return $words
 }
+set notes [dict create]
 read_sdc constraints/$level/$mode.sdc
 set_propagated_clock [all_clocks]
+if {[dict size $answers] == 0} {
+  fail "no clock was resolved"
+}
 
 proc resolved_lines {file} {
   set input [open $file]
@@ -94,11 +151,11 @@ proc resolved_lines {file} {
 
 set lines [resolved_lines constraints/$level/$mode.sdc]
 set output [open $out_file w]
-puts $output "# $level $mode, with the reference registers resolved on the routed layout"
+puts $output "# $level $mode at the $corner corner, the port budgets counted from the registers that sign-off resolved there"
 puts $output "# slacks [slack_figures]"
 puts $output [join $lines \n]
 close $output
-dict for {clock words} $answers {
-  puts "resolved $level $mode $clock: $words"
+dict for {clock note} $notes {
+  puts "resolved $level $mode $corner $note"
 }
-puts "PASS sdc $level $mode: $out_file"
+puts "PASS sdc $level $mode $corner: $out_file"
