@@ -189,3 +189,15 @@ corner. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 305,423 and 167,935
+   * - ``014-handoff-constraints``
+     - e5c0e22
+     - both
+     - hand-off on the release 1.1 layouts, constraints a copy for each
+       corner with sign-off's reference registers
+     - -
+     - -
+     - hand-off copies: top shift +0.025 (slow), +0.020 (fast); was -0.013
+       in the two-corner session
+     - -
+     - -
+     - -
