@@ -331,6 +331,24 @@ module brachium_gating_tb;
     bit clocks_watched = 0;
     int clock_restarts = 0;
 
+    // Memory accesses that the plan gives a bin (doc/spec.rst, Data path):
+    // correction reads six words of the 64-bit and the 32-bit matrix macro;
+    // every calibration pass writes eight words of both covariance macros,
+    // an accumulate or dump pass first reads them; a dump pass also writes
+    // eight words into the partition's dump buffer. While the bench watches,
+    // the memory models count each rising and falling clock edge with a
+    // memory enable high, so an access of one cycle counts twice.
+    longint access_expect = 0;
+
+    function int bin_accesses(pass_t pass);
+      case (pass)
+        PASS_CORRECTION: return 2 * 6;
+        PASS_FRESH: return 2 * 8;
+        PASS_ACCUMULATE: return 2 * 8 + 2 * 8;
+        default: return 2 * 8 + 2 * 8 + 8;
+      endcase
+    endfunction
+
     function bit fabric_register(logic [15:0] addr);
       return addr < 16'h0014 && addr[3:2] != 2'b10;
     endfunction
@@ -486,6 +504,7 @@ module brachium_gating_tb;
         if (outcome.dropped)
           dropped_total++;
         else begin
+          access_expect += 2 * bin_accesses(outcome.pass);
           clock_deal(outcome.index % 4);
           item.due = core_sample + LATENCY + 1;
           item.accepted = core_sample;
@@ -984,7 +1003,12 @@ module brachium_gating_tb;
       longint base;
       int restarts;
       int seven;
+      longint seen_before;
+      longint expect_before;
       base = accepted_total;
+      seen_before = sram_fault_pkg::enables_seen;
+      expect_before = access_expect;
+      sram_fault_pkg::watch_enables = 1;
       seven = 0;
       foreach (gaps[q])
         if (gaps[q] == 7)
@@ -1002,6 +1026,17 @@ module brachium_gating_tb;
       wait_stream_done();
       if (accepted_total - base != 256 || dropped_total != 0)
         fail($sformatf("bench: %0d bins accepted, %0d dropped", accepted_total - base, dropped_total));
+
+      // the last bin's writes land within its latency; the dump buffer's
+      // write of its last word within the dump window's tail
+      wait_core(DUMP_TAIL + 8);
+      sram_fault_pkg::watch_enables = 0;
+      if (sram_fault_pkg::enables_seen - seen_before != access_expect - expect_before)
+        fail($sformatf("%0d memory enable samples in a pass of 256 bins, where the plan gives %0d",
+                       sram_fault_pkg::enables_seen - seen_before, access_expect - expect_before));
+      else
+        note($sformatf("%0d memory enable samples in a pass of 256 bins, as the plan gives",
+                       sram_fault_pkg::enables_seen - seen_before));
     endtask
 
     task test_gaps();
