@@ -328,8 +328,9 @@ that it judges the unchanged function. The cases that it does not reach go
 into a second bench of the same top, ``brachium_gating_tb``
 (``tests/brachium_gating_tb.sv``), written from the interface specification
 with the same model, memory models and conventions. Sign-off runs it as an
-extra bench: its runs count for coverage and mutants while working, and not
-at a release, where the first bench alone judges.
+extra bench at the top, and its ``gaps`` run at the partition level too:
+its runs count for coverage and mutants while working, and not at a
+release, where the first bench alone judges.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +347,14 @@ at a release, where the first bench alone judges.
        extra ``res_valid``, each partition macro clocked on edges ``n + 1``
        to ``n + 15`` and on none after ``n + 16``, no macro clock in the
        200 cycles after a pass, and the partition clock stopped before at
-       least 56 of the 60 bins of the 7-cycle quarter.
+       least 56 of the 60 bins of the 7-cycle quarter. Over each pass the
+       memory models' enable samples equal the accesses that the plan gives
+       its bins (``doc/spec.rst``, Data path): 12 a bin in correction (six
+       words of both matrix macros), 16 in a fresh pass, 32 in an
+       accumulate pass and 40 in a dump pass (eight words written, and for
+       the last two read, in both covariance macros; eight words into the
+       dump buffer). The models sample the enables at both clock edges, so
+       each access counts twice.
    * - ``ahb``
      - Lone writes followed by IDLE and a read back, pairs separated by
        IDLE, BUSY and another slave's wait states, back-to-back core
@@ -387,7 +395,11 @@ These runs used a version of the bench that held the enable assertion
 itself, bound to the memory models; the assertion has since moved into the
 RTL, because a bench may not reach inside the design. Without it, each of the
 three enable faults was still caught by ``ahb``, ``dump_read`` or
-``gaps``.
+``gaps``. The access count of ``gaps`` was added later. It was seen to fail
+on two mutants of sign-off's draw (see Mutants): covariance reads in every
+cycle of a dump pass in one partition (top draw, 21,614 samples against the
+plan's 20,480) and matrix reads of words 6 and 7 (partition draw, 8,192
+against 6,144 in the first correction pass).
 
 Figures
 -------
@@ -476,6 +488,15 @@ not counted.
 The ``test_mode`` run catches the bypass mutants of the memory wrappers and
 of the core reset synchronizer, and a BIST memory enable held on.
 
+With the gating bench counted as well, as in working runs, the mutants
+caught are 28 of 30 and 18 of 20 at the top, and 28 of 30 and 16 of 20 in
+the partition (``signoff run`` with ``--only
+lock,design,coverage,mutants`` at both levels, commit efaedfa,
+``runs/015-access-count.rst``). The access count of ``gaps`` catches the
+two that the first bench leaves: the covariance read enable held on in
+calibration (top draw) and the matrix reads of words 6 and 7 (partition
+draw).
+
 The mutants below survive. None of them changes the ports in the functional
 runs beyond what the specification leaves open, so no test can catch them
 without reaching inside the design.
@@ -501,7 +522,10 @@ without reaching inside the design.
    * - coefficient store and covariance read enables held on, matrix
        reads issued for the unused words 6 and 7 of a slot
      - The extra reads fall inside a bin's own busy window, where host
-       matrix access is refused, and their data is never used.
+       matrix access is refused, and their data is never used, so the
+       first bench does not see them. The gating bench's access count in
+       ``gaps`` catches both of the current draw; at a release the first
+       bench alone judges, so they count as survivors there.
    * - MBIST data background inverted
      - March C- passes a good memory and finds each planted fault with
        either background, and the memories are undefined after a run.

@@ -201,3 +201,14 @@ corner. A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - ``015-access-count``
+     - efaedfa
+     - both
+     - mutants with the gating bench's access count: top 18/20, partition
+       16/20 in control (were 17/20 and 15/20)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
