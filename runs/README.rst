@@ -212,3 +212,14 @@ corner. A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - ``016-release-1.2``
+     - 64d1847
+     - both
+     - release, SIGNOFF PASS at both levels, every own check, hand-off;
+       layouts identical to release 1.1
+     - partition +0.920, top +0.775, flat +0.611
+     - 0
+     - partition +0.106, top +0.050, flat +0.052 (+0.017 shift)
+     - 0
+     - 0
+     - 305,423 and 167,935
