@@ -351,6 +351,19 @@ proc mean_clock {instance} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
+proc earliest {pins} {
+  set found ""
+  foreach pin $pins {
+    foreach property {arrival_min_rise arrival_min_fall} {
+      set time [pin_time $pin $property]
+      if {$time ne "" && ($found eq "" || $time < $found)} {
+        set found $time
+      }
+    }
+  }
+  return $found
+}
+
 proc least_slack {pins property} {
   set found ""
   foreach pin $pins {
@@ -375,29 +388,44 @@ foreach instance $instances {
       set outer [get_nets -quiet -of_objects $boundary]
       if {$inner eq "" || $outer eq ""} continue
       if {[lsearch -exact [lmap pin [leaf_pins $inner input] { sta::is_clock $pin }] 1] >= 0} continue
+      set first ""
       if {$direction eq "input"} {
         set pins [leaf_pins $inner input]
         set position [latest $pins]
       } else {
         set pins [leaf_pins $outer input]
         set position [latest [leaf_pins $inner output]]
+        set first [earliest [leaf_pins $inner output]]
       }
       set slack [least_slack $pins $slack_property]
       set bus [regsub {\[\d+\]$} $port ""]
-      dict lappend buses $bus [list $direction $slack $position]
+      dict lappend buses $bus [list $direction $slack $position $first]
     }
   }
   dict for {bus bits} $buses {
     set direction [lindex $bits 0 0]
     set slack ""
     set position ""
+    set first ""
+    set need ""
     foreach bit $bits {
-      lassign $bit - bit_slack bit_position
+      lassign $bit - bit_slack bit_position bit_first
       if {$bit_slack ne "" && ($slack eq "" || $bit_slack < $slack)} {
         set slack $bit_slack
       }
       if {$bit_position ne "" && ($position eq "" || $bit_position > $position)} {
         set position $bit_position
+      }
+      # an output's earliest change after the mean clock, and how early it
+      # could change before the top's paths from it miss hold
+      if {$bit_first ne "" && ($first eq "" || $bit_first < $first)} {
+        set first $bit_first
+      }
+      if {$bit_first ne "" && $bit_slack ne ""} {
+        set bit_need [expr {$bit_first - $bit_slack}]
+        if {$need eq "" || $bit_need > $need} {
+          set need $bit_need
+        }
       }
     }
     set item "$instance/$bus"
@@ -420,6 +448,18 @@ foreach instance $instances {
       if {$over && $status eq "PASS"} {
         set status NOTE
         append text " (over the budget, met flat)"
+      }
+    }
+    # the budget promises the top that an output changes no earlier than
+    # the mean clock; where the top's paths need it later, they rely on
+    # more than the budget
+    if {$corner eq "fast" && $direction eq "output" && $first ne "" && $need ne ""} {
+      set first_offset [expr {$first - $mean}]
+      set need_offset [expr {$need - $mean}]
+      append text ", changes the pin [ns $first_offset] ns after the mean clock at the earliest, where the top's paths need [ns $need_offset] and the budget promises 0.0"
+      if {$need_offset > 0 && $status eq "PASS"} {
+        set status NOTE
+        append text " (the top relies on more than the budget, met flat)"
       }
     }
     result $status port $text
