@@ -771,5 +771,13 @@ Known limits
   do at this size; the run before it ran them on the same layouts with no
   marker (``runs/008-clean-signoff.rst``).
 * The partition's outputs change later at the fast corner than its port
-  budgets ask, because its last hold repair pads the output ports; the top's
-  paths from them rely on that (``runs/012-partition-output-fanout.rst``).
+  budgets ask, because its last hold repair pads the output ports
+  (``runs/012-partition-output-fanout.rst``). The signed-off top does not
+  rely on this: its paths would meet hold with any partition output
+  changing as late as 0.029 ns before the partition's mean clock, and the
+  outputs change 0.130 ns or more after it. Flat timing reports both
+  figures for every output, with a NOTE where the top needs more than the
+  budget (``runs/017-partition-output-need.rst``). The top's layout flow,
+  however, needed 693 more hold buffers when re-run against a partition
+  without the padding. A partition laid out again should keep its outputs
+  at least as late as now until its budgets carry a minimum output delay.
