@@ -773,8 +773,8 @@ Known limits
 * The partition's outputs change later at the fast corner than its port
   budgets ask, because its last hold repair pads the output ports
   (``runs/012-partition-output-fanout.rst``). The signed-off top does not
-  rely on this: its paths would meet hold with any partition output
-  changing as late as 0.029 ns before the partition's mean clock, and the
+  rely on this: its paths would still meet hold if every partition output
+  changed as early as 0.029 ns before the partition's mean clock, and the
   outputs change 0.130 ns or more after it. Flat timing reports both
   figures for every output, with a NOTE where the top needs more than the
   budget (``runs/017-partition-output-need.rst``). The top's layout flow,

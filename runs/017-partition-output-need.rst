@@ -10,10 +10,11 @@ of the padding the signed-off top actually needs.
 
 Since commit e2e5fcc, flat timing reports two figures for each partition
 output at the fast corner. The first is the output's earliest change after
-the partition's mean clock. The second is how early the output could
-change before a top path from it misses hold: its earliest change less the
-worst hold slack at its loads. Where the top needs a later change than the
-budget promises, the line is a NOTE.
+the partition's mean clock. The second is the earliest change that the top
+allows: before it, a top path from the output misses hold. It is the
+output's earliest change less the worst hold slack at its loads. Where the
+top allows changes only after the mean clock, it relies on more than the
+budget promises, and the line is a NOTE.
 
 Run
 ---
@@ -31,7 +32,8 @@ shift at slow and fast. All six scenes passed, with no NOTE.
    * - earliest change after the mean clock, over all outputs
      - 0.130 ns (``u_corr1/out_data``)
      - 0.135 ns (``u_corr1/out_data``)
-   * - latest change the top's paths need, over all outputs
+   * - earliest change that the top's paths allow, latest over all
+       outputs
      - -0.034 ns (``u_corr3/dump_data``)
      - -0.029 ns (``u_corr3/dump_data``)
 

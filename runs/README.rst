@@ -227,8 +227,8 @@ corner. A dash means the stage did not produce the figure.
      - e2e5fcc
      - both
      - flat timing with each partition output's earliest change and the
-       top's need: outputs 0.130 ns or more after the mean clock, the top
-       needs no later than -0.029 ns
+       earliest change the top allows: outputs 0.130 ns or more after the
+       mean clock, the top allows changes from -0.029 ns
      - flat +0.611
      - 0
      - flat +0.052 (+0.017 shift)

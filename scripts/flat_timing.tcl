@@ -416,8 +416,8 @@ foreach instance $instances {
       if {$bit_position ne "" && ($position eq "" || $bit_position > $position)} {
         set position $bit_position
       }
-      # an output's earliest change after the mean clock, and how early it
-      # could change before the top's paths from it miss hold
+      # an output's earliest change after the mean clock, and the earliest
+      # change that the top's paths from it allow before they miss hold
       if {$bit_first ne "" && ($first eq "" || $bit_first < $first)} {
         set first $bit_first
       }
@@ -451,12 +451,12 @@ foreach instance $instances {
       }
     }
     # the budget promises the top that an output changes no earlier than
-    # the mean clock; where the top's paths need it later, they rely on
-    # more than the budget
+    # the mean clock; where the top's paths allow changes only later than
+    # that, they rely on more than the budget
     if {$corner eq "fast" && $direction eq "output" && $first ne "" && $need ne ""} {
       set first_offset [expr {$first - $mean}]
       set need_offset [expr {$need - $mean}]
-      append text ", changes the pin [ns $first_offset] ns after the mean clock at the earliest, where the top's paths need [ns $need_offset] and the budget promises 0.0"
+      append text ", changes the pin [ns $first_offset] ns after the mean clock at the earliest; the top's paths allow changes from [ns $need_offset] ns, and the budget promises no change before 0.0"
       if {$need_offset > 0 && $status eq "PASS"} {
         set status NOTE
         append text " (the top relies on more than the budget, met flat)"
