@@ -210,5 +210,5 @@ session of its own with both corners loaded and the flow's extraction. For
 the top in shift that session gives a hold slack of -0.013 ns, where
 sign-off gives +0.050 ns and flat timing +0.017 ns. The hand-off only checks
 that the resolved copy reads back to the same figure, and it did; the
-figure itself was not investigated. The whole run took 85 minutes; the
+figure itself was not investigated here (see ``runs/014`` for its cause). The whole run took 85 minutes; the
 partition's sign-off took 10 of them and the top's 17.
