@@ -13,7 +13,7 @@ CORR_RTL = $(sort $(wildcard rtl/common/*.v rtl/corr/*.v))
 TOP_RTL = $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) rtl/corr/corr.v
 CORR_SDC = constraints/corr/func.sdc constraints/corr/core_ports.sdc constraints/mean_arrival.tcl
 TOP_SDC = constraints/brachium/func.sdc constraints/brachium/ports.sdc constraints/mean_arrival.tcl
-CORR_SETTINGS = flow/corr/settings.tcl tools/tools.mk
+CORR_SETTINGS = flow/corr/settings.tcl flow/common/liberty.tcl tools/tools.mk
 
 export BUILD_DIR = $(CORR)
 
@@ -34,14 +34,14 @@ endef
 synth-corr: $(CORR)/synth.v
 synth-brachium: $(TOP)/synth.v
 
-$(CORR)/synth.inputs: $(CORR_RTL) $(CORR_SDC) tools/synth.tcl tools/tools.mk FORCE
+$(CORR)/synth.inputs: $(CORR_RTL) $(CORR_SDC) tools/synth.tcl flow/common/liberty.tcl tools/tools.mk FORCE
 	$(hash_inputs)
 
 $(CORR)/synth.v: $(CORR)/synth.inputs
 	printf '%s\n' $(CORR_RTL) > $(CORR)/rtl.f
 	$(call synthesize,corr,corr,$(CORR)/rtl.f,$(CORR)) 2>&1 | tee $(CORR)/synth.log
 
-$(TOP)/synth.inputs: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/test_enable.py tools/tools.mk FORCE
+$(TOP)/synth.inputs: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl flow/common/liberty.tcl tools/test_enable.py tools/tools.mk FORCE
 	$(hash_inputs)
 
 # the equivalence check holds the scan controls low
@@ -59,7 +59,7 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 lanes: $(BUILD)/corr_lanes2/synth.v $(BUILD)/corr_lanes3/synth.v
 	@for count in 2 3; do cat $(BUILD)/corr_lanes$$count/synth_counts.rpt; echo; done | tee $(BUILD)/lanes.rpt
 
-$(BUILD)/corr_lanes%/synth.inputs: $(CORR_RTL) $(CORR_SDC) tools/synth.tcl tools/tools.mk FORCE
+$(BUILD)/corr_lanes%/synth.inputs: $(CORR_RTL) $(CORR_SDC) tools/synth.tcl flow/common/liberty.tcl tools/tools.mk FORCE
 	$(hash_inputs)
 
 $(BUILD)/corr_lanes%/synth.v: $(BUILD)/corr_lanes%/synth.inputs

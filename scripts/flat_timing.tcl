@@ -29,8 +29,7 @@ set setup_uncertainty 0.25
 # kit views
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
-set corner_cells [dict create slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C]
-set corner_macros [dict create slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C]
+source flow/common/liberty.tcl
 
 set failures 0
 proc result {status item text} {
@@ -64,9 +63,8 @@ proc input_file {name} {
 }
 
 proc read_corner_liberty {} {
-  read_liberty $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $::corner_cells $::corner].lib
-  foreach master $::macro_masters {
-    read_liberty $::kit/sg13g2_sram/lib/${master}_[dict get $::corner_macros $::corner].lib
+  foreach file [liberty::files $::corner $::macro_masters] {
+    read_liberty $file
   }
 }
 

@@ -9,6 +9,7 @@ set top_budget 4.5
 set sink_limit 5.1
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source flow/common/liberty.tcl
 set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 
 set failures 0
@@ -76,9 +77,8 @@ if {![info exists ::env(CHECK_JUDGE_ONLY)]} {
   puts "inputs: [join $netlists {, }], parasitics [join [lsort -unique [dict keys $spefs]] {, }], constraints [join $sdc_files {, }]"
 
   attempt design {
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    foreach master $macro_masters {
-      read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    foreach file [liberty::files slow $macro_masters] {
+      read_liberty $file
     }
     if {[info exists partition_view]} {
       read_liberty $partition_view

@@ -1,6 +1,7 @@
 CHECKS = $(BUILD)/checks
 CHECK_CELLS = $(CHECKS)/cells/sg13g2_cells.v
-CELL_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# the cells' Liberty that sign-off reads (flow/common/liberty.tcl)
+CELL_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 .PHONY: check-scan-shift check-scan-shift-selftest check-xprop check-xprop-selftest
 .PHONY: check-idle-power check-idle-power-selftest idle-power-runs

@@ -1,4 +1,4 @@
-TOP_LAYOUT = flow/brachium/settings.tcl flow/brachium/clock_root.tcl
+TOP_LAYOUT = flow/brachium/settings.tcl flow/brachium/clock_root.tcl flow/common/liberty.tcl
 
 # The partition's views and GDS are hashed with a stage's inputs but never
 # made from here: the partition's own targets build them, and a top target

@@ -16,14 +16,14 @@ set corr_master corr
 set macro_lefs [list \
   $kit_ref/sg13g2_sram/lef/$dump_master.lef \
   build/corr/corr.lef]
-set slow_libs [list \
-  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit_ref/sg13g2_sram/lib/${dump_master}_slow_1p08V_125C.lib \
-  build/corr/corr_slow.lib]
-set fast_libs [list \
-  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $kit_ref/sg13g2_sram/lib/${dump_master}_fast_1p32V_m55C.lib \
-  build/corr/corr_fast.lib]
+# the cells' and the dump SRAM's Liberty that sign-off reads, then the
+# partition's timing view
+source flow/common/liberty.tcl
+proc top_liberty {corner} {
+  return [concat [liberty::files $corner [list $::dump_master]] [list build/corr/corr_$corner.lib]]
+}
+set slow_libs [top_liberty slow]
+set fast_libs [top_liberty fast]
 set dont_use {sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp}
 
 # floorplan

@@ -8,14 +8,7 @@ if {[info exists ::env(VIEW_STAGE)]} {
   set stage $::env(VIEW_STAGE)
 }
 
-set corner_libs [dict create \
-  slow $slow_libs \
-  typ [list \
-    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $kit_ref/sg13g2_sram/lib/${dump_master}_typ_1p20V_25C.lib \
-    build/corr/corr_typ.lib] \
-  fast $fast_libs]
-foreach lib [dict get $corner_libs $corner] {
+foreach lib [top_liberty $corner] {
   read_liberty $lib
 }
 read_db $build_dir/$stage.odb

@@ -16,18 +16,10 @@ set cell_lef $platform/lef/sg13g2_stdcell.lef
 set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 set macro_lefs [lmap master $macro_masters { string cat $kit/sg13g2_sram/lef/$master.lef }]
 
-# corners
-set corner_cells [dict create \
-    slow sg13g2_stdcell_slow_1p08V_125C \
-    typ sg13g2_stdcell_typ_1p20V_25C \
-    fast sg13g2_stdcell_fast_1p32V_m40C]
-set corner_macros [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
+# corners: the cells' and SRAMs' Liberty that sign-off reads
+source flow/common/liberty.tcl
 proc corner_liberty {corner} {
-    set files [list $::kit/sg13g2_stdcell/lib/[dict get $::corner_cells $corner].lib]
-    foreach master $::macro_masters {
-        lappend files $::kit/sg13g2_sram/lib/${master}_[dict get $::corner_macros $corner].lib
-    }
-    return $files
+    return [liberty::files $corner $::macro_masters]
 }
 
 # floorplan

@@ -1,10 +1,8 @@
 set netlist $::env(LINK_NETLIST)
 set corner $::env(LINK_CORNER)
 set spef_dir $::env(LINK_SPEF_DIR)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set instances {u_corr0 u_corr1 u_corr2 u_corr3}
-set corner_cells [dict create slow slow_1p08V_125C fast fast_1p32V_m40C]
-set corner_macros [dict create slow slow_1p08V_125C fast fast_1p32V_m55C]
+source flow/common/liberty.tcl
 set masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 
 set failures 0
@@ -28,9 +26,8 @@ if {[llength $repeated]} {
 }
 
 # the kit's cells and SRAMs alone
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_cells $corner].lib
-foreach master $masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_[dict get $corner_macros $corner].lib
+foreach file [liberty::files $corner $masters] {
+  read_liberty $file
 }
 read_verilog $netlist
 if {![link_design brachium]} {

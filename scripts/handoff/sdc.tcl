@@ -3,7 +3,6 @@ set mode $::env(SDC_MODE)
 set corner $::env(SDC_CORNER)
 set step $::env(SDC_STEP)
 set out_file $::env(SDC_OUT)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # The routed level at one corner, with the parasitics handed off for it.
 # Sign-off resolves the port budgets' reference register in one session a
@@ -11,16 +10,14 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # corners, so the hand-off has a copy a corner. With both corners in one
 # session and the flow's own extraction read for both, the top's shift hold
 # read -0.013 ns at the slow corner, where sign-off reads it met.
-set corner_cells [dict create slow slow_1p08V_125C fast fast_1p32V_m40C]
-set corner_macros [dict create slow slow_1p08V_125C fast fast_1p32V_m55C]
+source flow/common/liberty.tcl
 if {$level eq "corr"} {
   set masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 } else {
   set masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_cells $corner].lib
-foreach master $masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_[dict get $corner_macros $corner].lib
+foreach file [liberty::files $corner $masters] {
+  read_liberty $file
 }
 if {$level eq "brachium"} {
   read_liberty $::env(SDC_CORR_VIEWS)/corr_$corner.lib
