@@ -10,8 +10,10 @@ file mkdir $out
 # libraries, macros last
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
-set cell_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set macro_liberty [lmap macro $macros { string cat $kit/sg13g2_sram/lib/ ${macro}_slow_1p08V_125C.lib }]
+# the Liberty that sign-off reads, by the project's own query
+source flow/common/liberty.tcl
+set cell_liberty [liberty::cells slow]
+set macro_liberty [lmap macro $macros { liberty::macro $macro slow }]
 read_liberty $cell_liberty
 foreach file $macro_liberty {
     read_liberty $file
