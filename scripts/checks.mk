@@ -26,3 +26,36 @@ check-macro-paths-selftest:
 	@grep -q '^FAIL u_macro/A_ADDR\[0\] is reached from the BIST register bist_addr_reg' $(BUILD)/checks/macro_paths_selftest.log
 	@grep -q '^FAIL u_macro/A_DOUT\[0\] meets logic at read_gate/A' $(BUILD)/checks/macro_paths_selftest.log
 	@echo "check-macro-paths-selftest: the bad case failed, as it must"
+
+# hold buffers of each routed level by chain end: a figure for runs/, not a
+# check
+.PHONY: hold-census
+hold-census: $(CORR)/final.def $(TOP)/final.def
+	@mkdir -p $(BUILD)/checks
+	CENSUS_LEVEL=corr CENSUS_DEF=$(CORR)/final.def CENSUS_OUT=$(BUILD)/checks/hold_census_corr.txt \
+		$(CHECK_OPENROAD) scripts/hold_census.tcl > $(BUILD)/checks/hold_census_corr.log 2>&1 \
+		|| { tail -3 $(BUILD)/checks/hold_census_corr.log; exit 1; }
+	CENSUS_LEVEL=brachium CENSUS_DEF=$(TOP)/final.def CENSUS_CORR_LEF=$(CORR)/corr.lef \
+		CENSUS_OUT=$(BUILD)/checks/hold_census_brachium.txt \
+		$(CHECK_OPENROAD) scripts/hold_census.tcl > $(BUILD)/checks/hold_census_brachium.log 2>&1 \
+		|| { tail -3 $(BUILD)/checks/hold_census_brachium.log; exit 1; }
+	@cat $(BUILD)/checks/hold_census_corr.txt $(BUILD)/checks/hold_census_brachium.txt
+
+# hold slack of the routed partition under each parasitic estimate of the
+# flow against sign-off's extraction at the fast corner, which sets the
+# repairs' margins
+.PHONY: parasitic-gap hold-causes
+parasitic-gap: $(CORR)/final.odb
+	@mkdir -p $(BUILD)/checks
+	GAP_LEVEL=corr GAP_ODB=$(CORR)/final.odb GAP_SPEF=$(wildcard $(BUILD)/signoff/corr/parasitics/fast_*.spef) \
+		GAP_OUT=$(BUILD)/checks/parasitic_gap_corr.txt $(PNR) scripts/parasitic_gap.tcl \
+		> $(BUILD)/checks/parasitic_gap_corr.log 2>&1 || { tail -3 $(BUILD)/checks/parasitic_gap_corr.log; exit 1; }
+	@cat $(BUILD)/checks/parasitic_gap_corr.txt
+
+# the partition's hold chains at register D pins, by cause
+hold-causes: hold-census
+	CAUSES_DEF=$(CORR)/final.def CAUSES_SPEF=$(wildcard $(BUILD)/signoff/corr/parasitics/fast_*.spef) \
+		CAUSES_CHAINS=$(BUILD)/checks/hold_census_corr.tsv CAUSES_MARGIN=0.065 CAUSES_OUT=$(BUILD)/checks/hold_causes_corr.txt \
+		$(CHECK_OPENROAD) scripts/hold_causes.tcl > $(BUILD)/checks/hold_causes_corr.log 2>&1 \
+		|| { tail -3 $(BUILD)/checks/hold_causes_corr.log; exit 1; }
+	@cat $(BUILD)/checks/hold_causes_corr.txt
