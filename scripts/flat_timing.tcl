@@ -25,6 +25,8 @@ set read_budget 0.75
 # the read budget is what remains after the setup uncertainty, which the timer
 # counts into its clock skew
 set setup_uncertainty 0.25
+# partition outputs change no earlier than this after the mean clock
+set output_hold_budget 0.05
 
 # kit views
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -448,14 +450,18 @@ foreach instance $instances {
         append text " (over the budget, met flat)"
       }
     }
-    # the budget promises the top that an output changes no earlier than
-    # the mean clock; where the top's paths allow changes only later than
-    # that, they rely on more than the budget
+    # the output hold budget promises the top that an output changes no
+    # earlier than 0.05 ns after the mean clock; where the top's paths
+    # allow changes only later than that, they rely on more than the
+    # budget, and an output that changes earlier breaks it
     if {$corner eq "fast" && $direction eq "output" && $first ne "" && $need ne ""} {
       set first_offset [expr {$first - $mean}]
       set need_offset [expr {$need - $mean}]
-      append text ", changes the pin [ns $first_offset] ns after the mean clock at the earliest; the top's paths allow changes from [ns $need_offset] ns, and the budget promises no change before 0.0"
-      if {$need_offset > 0 && $status eq "PASS"} {
+      append text ", changes the pin [ns $first_offset] ns after the mean clock at the earliest; the top's paths allow changes from [ns $need_offset] ns, and the budget promises no change before $output_hold_budget"
+      if {$first_offset < $output_hold_budget} {
+        set status FAIL
+        append text " (earlier than the budget)"
+      } elseif {$need_offset > $output_hold_budget && $status eq "PASS"} {
         set status NOTE
         append text " (the top relies on more than the budget, met flat)"
       }

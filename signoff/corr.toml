@@ -28,7 +28,7 @@ sdc = ["constraints/corr/shift.sdc"]
 name = "*"
 modes = ["func", "mbist"]
 input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+output_ns = [-0.05, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -37,7 +37,7 @@ load_ff = 10
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
+output_ns = [-0.05, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

@@ -15,4 +15,8 @@ set core_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 5.0 $core_inputs
 set_input_delay {*}$outside -min 0.0 $core_inputs
 set_output_delay {*}$outside -max 5.0 [all_outputs]
-set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# Output hold budget: an output changes no earlier than 0.05 ns after the
+# mean clock at any corner, so the top's own hold margin at the partition's
+# pins does not rest on this layout's padding.
+set_output_delay {*}$outside -min -0.05 [all_outputs]

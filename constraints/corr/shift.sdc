@@ -27,4 +27,5 @@ set shift_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 26.0 $shift_inputs
 set_input_delay {*}$outside -min 0.0 $shift_inputs
 set_output_delay {*}$outside -max 20.0 [all_outputs]
-set_output_delay {*}$outside -min 0.0 [all_outputs]
+# the output hold budget of func and mbist
+set_output_delay {*}$outside -min -0.05 [all_outputs]

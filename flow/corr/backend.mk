@@ -1,10 +1,10 @@
 # clock tree, routing, fill and the GDS of the partition; each stage keeps
 # its database and DEF
-.PHONY: cts-corr route-corr gds-corr views-corr-final
+.PHONY: cts-corr route-corr eco-corr gds-corr views-corr-final
 
 cts-corr: $(CORR)/cts.odb
 
-$(CORR)/cts.inputs: $(CORR)/place.odb $(CORR_SDC) $(CORR_SETTINGS) flow/corr/cts.tcl FORCE
+$(CORR)/cts.inputs: $(CORR)/place.odb $(CORR_SDC) $(CORR_SETTINGS) flow/corr/cts.tcl flow/corr/macro_clock.tcl FORCE
 	$(hash_inputs)
 
 $(CORR)/cts.odb $(CORR)/cts.def &: $(CORR)/cts.inputs
@@ -18,9 +18,18 @@ $(CORR)/route.inputs: $(CORR)/cts.odb $(CORR_SDC) $(CORR_SETTINGS) flow/corr/rou
 $(CORR)/route.odb $(CORR)/route.def &: $(CORR)/route.inputs
 	$(PNR) flow/corr/route.tcl 2>&1 | tee $(CORR)/route.log
 
+# hold on the extracted routed layout, by buffers and an incremental route
+eco-corr: $(CORR)/eco.odb
+
+$(CORR)/eco.inputs: $(CORR)/route.odb $(CORR_SDC) $(CORR_SETTINGS) flow/corr/eco.tcl FORCE
+	$(hash_inputs)
+
+$(CORR)/eco.odb $(CORR)/eco.def &: $(CORR)/eco.inputs
+	$(PNR) flow/corr/eco.tcl 2>&1 | tee $(CORR)/eco.log
+
 gds-corr: $(CORR)/final.gds $(CORR)/final.png
 
-$(CORR)/final.inputs: $(CORR)/route.odb $(CORR_SDC) $(CORR_SETTINGS) flow/corr/finish.tcl flow/common/stream.py FORCE
+$(CORR)/final.inputs: $(CORR)/eco.odb $(CORR_SDC) $(CORR_SETTINGS) flow/corr/finish.tcl flow/corr/macro_clock.tcl flow/common/stream.py FORCE
 	$(hash_inputs)
 
 $(CORR)/final.odb $(CORR)/final.def $(CORR)/final.gds &: $(CORR)/final.inputs

@@ -1,4 +1,5 @@
 source flow/corr/settings.tcl
+source flow/corr/macro_clock.tcl
 set_thread_count $backend_threads
 load_stage_corners place 0
 
@@ -7,59 +8,31 @@ load_stage_corners place 0
 buffer_ports
 detailed_placement
 
+# what each macro's inputs need of its clock's lead, with ideal clocks
+estimate_parasitics -placement
+set needs [dict create]
+foreach macro [partition_macros] {
+    foreach corner {fast slow} {
+        dict set needs [$macro getName] $corner [macro_hold_need $macro $corner]
+    }
+}
+
+# the macros' clock pins stay out of the tree, or the builder pads them to
+# the registers' latency
+foreach macro [partition_macros] {
+    foreach iterm [macro_clock_iterms $macro] {
+        $iterm disconnect
+    }
+}
+
 # a bound on skew is an option of the tree builder, not of OpenROAD, so it
 # comes from the tool layer (CTS_ARGS); the spread is checked below
 set tree_options {}
 if {[info exists ::env(CTS_ARGS)]} {
     set tree_options $::env(CTS_ARGS)
 }
-estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size {*}$tree_options
 report_cts -out_file $build/cts_tree.rpt
-
-# the macros skip the last level of the tree: a leaf buffer that drives
-# only a macro's clock pins goes, and the pins hang on its input net, so
-# each macro is clocked ahead of its capture row
-set macros {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros $inst
-    }
-}
-set lifted {}
-foreach macro $macros {
-    set leaves {}
-    foreach iterm [$macro getITerms] {
-        if {[string match *_CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-            dict set leaves [[$iterm getNet] getName] [$iterm getNet]
-        }
-    }
-    foreach leaf [dict values $leaves] {
-        set driver ""
-        set sinks {}
-        foreach iterm [$leaf getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } elseif {[$iterm getInst] eq $macro} {
-                lappend sinks $iterm
-            } else {
-                set sinks {}
-                break
-            }
-        }
-        if {$driver eq "" || ![llength $sinks] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-        set parent [[$driver findITerm A] getNet]
-        if {[llength [$parent getITerms]] - 2 + [llength $sinks] > $max_fanout} continue
-        foreach iterm $sinks {
-            $iterm disconnect
-            $iterm connect $parent
-        }
-        lappend lifted [$driver getName]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $leaf
-    }
-}
-puts "macro clock leaves removed: [llength $lifted] ($lifted)"
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -67,10 +40,63 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# macro clock chains: the deepest shared tree net first, the clock input
+# last; a branch is kept once the derated lead covers the need and margin
+# at both corners
+set chains [dict create]
+set macro_index 0
+foreach macro [partition_macros] {
+    set name [$macro getName]
+    set writers [macro_writers $macro]
+    dict set chains $name writers $writers
+    dict set chains $name target [list \
+        [expr {[dict get $needs $name fast] + $macro_lead_margin}] \
+        [expr {[dict get $needs $name slow] + $macro_lead_margin}]]
+    lassign [dict get $chains $name target] target_fast target_slow
+    incr macro_index
+    set tried {}
+    foreach branch [shared_clock_nets $writers] {
+        set chain [build_macro_chain $macro $branch macro_clock${macro_index}_[expr {[llength $tried] + 1}]]
+        estimate_parasitics -placement
+        set lead_fast [macro_lead $macro $writers fast]
+        set lead_slow [macro_lead $macro $writers slow]
+        lappend tried [format "%s %.3f/%.3f" [$branch getName] $lead_fast $lead_slow]
+        if {($lead_fast >= $target_fast && $lead_slow >= $target_slow) || [llength [$branch getBTerms]]} {
+            break
+        }
+        remove_macro_chain $macro $chain
+    }
+    dict set chains $name stages $chain
+    dict set chains $name branch [$branch getName]
+    dict set chains $name tried $tried
+}
+
+# No delay goes ahead of the registers' tree for the macros that still lack
+# lead: it would add to the partition's insertion delay, and the top, whose
+# tree balances its own registers against it, paid for it in shift hold
+# (runs/018). The hold repairs pad those inputs for the rest.
+set chain_lines {}
+dict for {name chain} $chains {
+    set macro [[ord::get_db_block] findInst $name]
+    set lead_fast [macro_lead $macro [dict get $chain writers] fast]
+    set lead_slow [macro_lead $macro [dict get $chain writers] slow]
+    foreach buffer [dict get $chain stages] {
+        set_dont_touch [$buffer getName]
+    }
+    lappend chain_lines [format "macro %-50s need %.3f fast, %.3f slow; with margin %.3f, %.3f; lead %.3f, %.3f; branches tried (lead fast/slow): %s" \
+        $name [dict get $needs $name fast] [dict get $needs $name slow] {*}[dict get $chain target] \
+        $lead_fast $lead_slow [join [dict get $chain tried] {; }]]
+}
+foreach line $chain_lines {
+    puts $line
+}
+detailed_placement
+estimate_parasitics -placement
+
 # repairs behind the tree
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin {*}$hold_options
 detailed_placement
 check_placement
 
@@ -80,7 +106,8 @@ write_verilog $build/cts.v
 
 estimate_parasitics -placement
 lassign [check_macro_clocks] macro_lines late_macros
-set insertion [write_stage_figures cts $macro_lines]
+set report_lines [macro_clock_report]
+set insertion [write_stage_figures cts [concat $macro_lines $chain_lines $report_lines]]
 set spread [register_clock_spread]
 if {$spread > $clock_max_skew} {
     error "registers' clocks spread over $spread ns, more than the bound of $clock_max_skew ns"

@@ -1,6 +1,7 @@
 source flow/corr/settings.tcl
+source flow/corr/macro_clock.tcl
 set_thread_count $backend_threads
-load_stage_corners route
+load_stage_corners eco
 
 filler_placement $fill_cells
 global_connect
@@ -24,7 +25,8 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout 
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $build/final_limits.rpt
 report_clock_skew -scenes slow -digits 3 > $build/final_skew.rpt
 lassign [check_macro_clocks] macro_lines late_macros
-set insertion [write_stage_figures final [concat [list [format "router violations           %d" $violations]] $macro_lines]]
+set insertion [write_stage_figures final [concat [list [format "router violations           %d" $violations]] \
+    $macro_lines [macro_clock_report]]]
 
 if {$violations > 0} {
     error "$violations router violations in the final layout"

@@ -16,7 +16,7 @@ regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $global_route_hold_margin {*}$hold_options
 detailed_placement
 global_route -end_incremental
 
@@ -44,45 +44,6 @@ proc route_in_detail {} {
 
 route_in_detail
 
-# the global routes' estimates gave short port nets up to 0.1 ns more wire
-# delay than extraction finds, so hold is judged again on the routed wires
-extract_for_timing $build/route.spef
-set routed_hold [sta::worst_slack -min -scene fast]
-puts [format "hold on the routed wires (fast): %.3f ns" $routed_hold]
-
-# a net whose pins changed or moved in the repair loses its wires, and is
-# routed anew
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        set places {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend places [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
-        }
-        dict set pins [$net getName] [lsort $places]
-    }
-    return $pins
-}
-
-if {$routed_hold < $routed_hold_floor} {
-    set pins_before [net_pins]
-    global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
-    set rewired 0
-    dict for {name places} [net_pins] {
-        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $places} continue
-        set wire [[[ord::get_db_block] findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rewired
-        }
-    }
-    puts "nets unwired for the hold repair: $rewired"
-    global_route -end_incremental
-    route_in_detail
-}
 write_verilog $build/route.v
 
 set violations [router_violations $build/route_check.rpt]

@@ -59,22 +59,43 @@ set backend_threads 8
 
 # clock tree: leaves drive at most the fanout limit, the registers' clock
 # arrivals spread over at most the skew bound, and the latest sink is due
-# within the insertion budget at the slow corner
+# within the 2.2 ns insertion budget with the late derate at the slow corner
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_max_skew 0.15
-set insertion_limit 2.2
+set insertion_limit [expr {2.2 * 1.05}]
 
-# hold into the SRAMs needs a margin in the repairs behind the clock tree
-set hold_margin 0.1
+# Macro clocks: a chain of buffers from the branch net to each macro's
+# clock pins, a stage every 800 um, and a lead over its writers that covers
+# their hold need and a margin. The margin is the placement estimate's gap
+# at the macro inputs (runs/018). Write and BIST paths must keep 0.3 ns of
+# setup at slow after the lead.
+set macro_chain_buffer sg13g2_buf_16
+set macro_chain_stage_length 800.0
+set macro_lead_margin 0.125
+set macro_setup_floor 0.3
+
+# Hold repairs mend only the ends that miss their margin. Each margin is
+# the 95th percentile of the gap between the stage's parasitic estimate and
+# sign-off's extraction over the hold ends under 0.4 ns (runs/018); the
+# switch is an option of the layout tool's repair, so it comes from the
+# tool layer.
+set cts_hold_margin 0.065
+set global_route_hold_margin 0.035
+set hold_options {}
+if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+    set hold_options $::env(HOLD_REPAIR_ARGS)
+}
 
 # routing layers and global-route derating
 set signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-# the global router derates every layer by 0.3, the kit's usual value:
-# detailed routing of this block takes seconds, and the heavier derating
-# that placement assumes left a track of overflow on Metal3
-set route_layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
+# The global router derates every layer by 0.3, the kit's usual value,
+# and Metal3 by 0.25. Detailed routing of this block takes seconds, the
+# heavier derating that placement assumes left a track of overflow on
+# Metal3, and so did 0.3 at one tile of the bin capture logic once the
+# macro clock chains came in (runs/018), with Metal3 a fifth used.
+set route_layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.3 Metal5 0.3}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
@@ -82,10 +103,13 @@ set antenna_margin 30
 set global_route_setup_limit -0.1
 set global_route_hold_limit -0.02
 
-# routed wires are extracted, and hold is repaired once more where it falls
-# under half the margin
+# Routed wires are extracted with the rules that sign-off reads, and the
+# ECO mends the hold ends under its margin. Nothing follows the ECO, so its
+# margin is the largest gap between this extraction and sign-off's over the
+# hold ends under 0.4 ns (runs/018), not a percentile as in the earlier
+# stages.
 set extraction_rules $platform/rcx_patterns.rules
-set routed_hold_floor 0.05
+set eco_hold_margin 0.06
 
 # fill cells only: decap cells break rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
