@@ -512,6 +512,70 @@ proc balance_scan_roots {} {
   return $chain
 }
 
+# the scan delay buffers from the fabric mux back to the scan root
+proc scan_delay_chain {fabric_mux} {
+  set chain {}
+  set net [[$fabric_mux findITerm A1] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match scan_delay* [$driver getName]]} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# The balance above is set on placement estimates, and the routed trees can
+# move it by 0.2 ns at fast. On global routes and again on the extracted
+# wires the chain is shortened or lengthened by the buffers that the gap
+# between the two hold slacks is worth, before a hold repair pads the
+# fabric side for it.
+proc rebalance_scan_roots {} {
+  set block [ord::get_db_block]
+  set fabric_mux [$block findInst u_clk_ctrl.u_fab_mux.u_cell]
+  set core [all_registers -clock core_clk -cells]
+  set fabric [all_registers -clock fab_clk -cells]
+  set inward [shift_hold $fabric $core]
+  set outward [shift_hold $core $fabric]
+  set chain [scan_delay_chain $fabric_mux]
+  if {![llength $chain]} {
+    error "no scan delay chain ahead of the fabric mux"
+  }
+  set chain_end [[[lindex $chain end] findITerm A] getNet]
+  lassign [clock_arrival [$fabric_mux getName]/A1 scan_clk shift_fast] early late
+  set chain_out $early
+  lassign [clock_arrival [[lindex $chain end] getName]/A scan_clk shift_fast] early late
+  set per_buffer [expr {($chain_out - $early) / [llength $chain]}]
+  set excess [expr {($inward - $outward) / 2.0}]
+  set count [expr {int(abs($excess) / $per_buffer)}]
+  set nets {}
+  if {$excess > 0} {
+    set count [expr {min($count, [llength $chain])}]
+    set removed [lrange $chain 0 [expr {$count - 1}]]
+    foreach inst $removed {
+      unset_dont_touch [$inst getName]
+    }
+    if {[llength $removed]} {
+      remove_buffers {*}[lmap inst $removed { $inst getName }]
+      lappend nets [[$fabric_mux findITerm A1] getNet]
+    }
+    set change -$count
+  } else {
+    lassign [$fabric_mux getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [insert_buffer -load_pins [list [$fabric_mux getName]/A1] -buffer_cell $::scan_delay_buffer \
+        -buffer_name scan_delay -net_name scan_delay -location [list [microns_of $x] [microns_of $y]]]
+      set_dont_touch [get_full_name $buffer]
+    }
+    set change +$count
+  }
+  set line [format "scan roots balanced again: shift hold %.3f ns into the core, %.3f ns out of it; %s of %d buffers of %.3f ns" \
+    $inward $outward $change [llength $chain] $per_buffer]
+  return [list $line $nets]
+}
+
 # Memory clock pins leave the core root before the trees are built, or the
 # builder pads them to the latency of the registers behind their gate.
 proc detach_memory_clocks {} {

@@ -22,6 +22,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# the scan roots balanced again on the extracted wires
+lassign [rebalance_scan_roots] scan_line rebalanced_nets
+puts $scan_line
+
 # partition outputs over the fanout limit, buffered at their pins, with a
 # diode beside each buffer as the route stage puts beside every gate that a
 # partition drives
@@ -81,7 +85,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set touched [lsort -unique $touched]
+set touched [lsort -unique [concat $touched $rebalanced_nets]]
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -106,5 +110,6 @@ lassign [clock_figures] clock_lines
 stage_figures eco [concat [list \
   [format "hold before the ECO         %.3f ns, shift %.3f ns" $hold_before $shift_before] \
   "partition outputs buffered  $output_buffers" \
+  $scan_line \
   "nets routed again           [llength $touched]" \
   "router violations          $violations"] $clock_lines]

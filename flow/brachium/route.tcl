@@ -75,8 +75,10 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file $build_dir/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# repairs on global routes
+# repairs on global routes, the scan roots balanced again on them first
 global_route -start_incremental
+lassign [rebalance_scan_roots] scan_line
+puts $scan_line
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
