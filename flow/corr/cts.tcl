@@ -31,7 +31,8 @@ set tree_options {}
 if {[info exists ::env(CTS_ARGS)]} {
     set tree_options $::env(CTS_ARGS)
 }
-clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size {*}$tree_options
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_buffer $clock_leaf_buffer {*}$tree_options
 report_cts -out_file $build/cts_tree.rpt
 
 # port budgets follow the tree
@@ -71,11 +72,39 @@ foreach macro [partition_macros] {
     dict set chains $name tried $tried
 }
 
-# No delay goes ahead of the registers' tree for the macros that still lack
-# lead: it would add to the partition's insertion delay, and the top, whose
-# tree balances its own registers against it, paid for it in shift hold
-# (runs/018). The hold repairs pad those inputs for the rest.
-set chain_lines {}
+# Macros on the clock input that still lack lead get it from a delay ahead
+# of the registers' tree, which moves every register alike and keeps the
+# skew. The registers' insertion delay grows by as much, within its budget.
+set block [ord::get_db_block]
+set clock_input [[$block findBTerm core_clk] getNet]
+set tree_inputs {}
+foreach iterm [$clock_input getITerms] {
+    if {[$iterm isInputSignal] && ![string match macro_clock* [[$iterm getInst] getName]]} {
+        lappend tree_inputs [escaped [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    }
+}
+set delay_stages 0
+while {$delay_stages < $clock_delay_limit} {
+    set short 0
+    dict for {name chain} $chains {
+        set macro [$block findInst $name]
+        lassign [dict get $chain target] target_fast target_slow
+        if {[macro_lead $macro [dict get $chain writers] fast] < $target_fast
+            || [macro_lead $macro [dict get $chain writers] slow] < $target_slow} {
+            set short 1
+        }
+    }
+    if {!$short} {
+        break
+    }
+    insert_buffer -load_pins [get_pins $tree_inputs] -buffer_cell $clock_delay_buffer \
+        -buffer_name clock_delay[incr delay_stages] -net_name clock_delay$delay_stages \
+        -location [net_source_location $clock_input]
+    set_dont_touch clock_delay$delay_stages
+    estimate_parasitics -placement
+}
+
+set chain_lines [list [format "delay stages ahead of the registers' tree: %d" $delay_stages]]
 dict for {name chain} $chains {
     set macro [[ord::get_db_block] findInst $name]
     set lead_fast [macro_lead $macro [dict get $chain writers] fast]

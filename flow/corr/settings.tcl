@@ -62,6 +62,11 @@ set backend_threads 8
 # within the 2.2 ns insertion budget with the late derate at the slow corner
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
+
+# A cluster of eight registers needs no more than a sg13g2_buf_4, as in
+# release 1.2's tree; left to choose, the builder drove 104 clusters with
+# sg13g2_buf_8 on the platform's Liberty, for 0.4 mW more a partition.
+set clock_leaf_buffer sg13g2_buf_4
 set clock_max_skew 0.15
 set insertion_limit [expr {2.2 * 1.05}]
 
@@ -70,10 +75,16 @@ set insertion_limit [expr {2.2 * 1.05}]
 # their hold need and a margin. The margin is the placement estimate's gap
 # at the macro inputs (runs/018). Write and BIST paths must keep 0.3 ns of
 # setup at slow after the lead.
-set macro_chain_buffer sg13g2_buf_16
+set macro_chain_buffer sg13g2_buf_8
 set macro_chain_stage_length 800.0
 set macro_lead_margin 0.125
 set macro_setup_floor 0.3
+
+# What the chains cannot give comes from delay stages ahead of the
+# registers' tree. Each adds about 0.13 ns at slow, and eight fit between
+# the tree's own 1.1 ns and the 2.31 ns budget.
+set clock_delay_buffer sg13g2_buf_4
+set clock_delay_limit 8
 
 # Hold repairs mend only the ends that miss their margin. Each margin is
 # the 95th percentile of the gap between the stage's parasitic estimate and
