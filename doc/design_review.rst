@@ -246,6 +246,54 @@ covers each row is named in the test plan (``doc/verification.rst``).
        every enable low while the gate is closed.
      - bench ``idle``, ``calib`` and ``test_mode`` (clock edge counts); extra
        bench assertion on the memory enables
+   * - H1
+     - With the partition's output hold budget at the mean clock (0.0), the
+       top gains nothing it does not already have, and a top laid out
+       against an unpadded partition needed 693 more hold buffers. The
+       top's branch beyond its root carries about 0.066 ns of the 5% derate
+       at fast on top of its uncertainty and flop hold.
+     - serious
+     - An output changes no earlier than 0.05 ns after the partition's mean
+       clock at fast, between what the top's paths need (from -0.029 ns at
+       release 1.2) and what the unpadded outputs give (0.119 ns). It is the
+       partition's minimum output delay, and stands in the integration
+       notes and the hand-off SDC. The 693 were traced to the top's scan
+       root balance, set on placement estimates and off by up to 0.2 ns
+       after routing, which cost shift hold on the fabric side; the top's
+       flow now balances the scan roots again on global routes and on the
+       extracted wires.
+     - partition sign-off with ``-min -0.05`` on every output
+       (``signoff/corr.toml`` requires it); flat timing's earliest change
+       and the top's allowance for every output at fast in each mode; the
+       top's hold buffer count laid out against the new partition, and the
+       693's cause, in ``runs/018``
+   * - H2
+     - A macro lead derived with ideal clocks leaves out the derate on the
+       clock path that the macro no longer shares with its writers, so the
+       shortest inputs miss hold by about 0.1 ns and buffers come back.
+     - serious
+     - The chain branches from the deepest tree net shared with the
+       macro's writers where that gives the lead, else from the clock
+       input. The lead is measured with propagated clocks and derates at
+       both corners, and the tree step stops if a write or BIST path keeps
+       less than 0.3 ns of setup at slow.
+     - the tree step's macro report (``build/corr/cts_figures.txt`` and
+       ``final_figures.txt``); partition sign-off hold at fast in every
+       mode; hold buffers at SRAM inputs by chain end (``runs/018``)
+   * - H3
+     - The library switch alone moves the flow's figures, so targets
+       compared with release 1.2's counts could pass or fail on the library
+       rather than the change.
+     - serious
+     - Release 1.2's design was rebuilt with the library change alone, and
+       its figures are the baseline beside release 1.2's.
+     - ``runs/018`` (library-only rebuild at commit 36c31db)
+   * - H4
+     - A check written for four partition macros fails at two lanes,
+       where the partition has three.
+     - minor
+     - The macros are found by query, four at ``LANES`` = 3.
+     - the tree step's macro report lists every macro of the netlist
 
 Rows S1 to S3 were found later by reading the plan, and the interface
 specification (``doc/interface.rst``) settles them. Rows L1 to L4 come from
@@ -253,4 +301,5 @@ the review of the change to three lanes, which the first synthesis called
 for (``runs/001-lanes.rst``). Row A1 is a change of the reset plan that the
 testbench's ``fab_reset`` run called for. Rows C1 to C4 come from the
 review of the clock gating change of release 1.1, and row C5 from building
-it against the release-1.0 bench.
+it against the release-1.0 bench. Rows H1 to H4 come from the review of the
+partition's hold repair and output hold budget for release 1.3.

@@ -277,10 +277,39 @@ in ``func`` and ``mbist``, measured from the mean ``core_clk`` arrival at the
 partition's sinks. The partition therefore keeps 8.333 - 5.0 = 3.33 ns
 inside, and the top has 5.0 ns for its register and the crossing of the
 spine. In ``shift`` the inputs have 26 ns outside and 14 ns inside, and the
-outputs half of the 40 ns scan period on each side. The clock
+outputs half of the 40 ns scan period on each side. In every mode an
+output changes no earlier than 0.05 ns after the partition's mean clock at
+any corner, which the partition's constraints set as a minimum output
+delay of -0.05 ns. This output hold budget is the share of the hold margin
+at each partition output that the partition keeps, and the top's own paths
+must meet hold with outputs that change that early. The clock
 pin has an insertion budget in place of a delay. The top's tree reaches the
 partition pin within 2.3 ns and the partition's tree reaches its latest sink
 within 2.2 ns, 2.42 ns and 2.31 ns with the 5% late derate.
+
+The budgets of every partition data port, as the partition's constraints
+set them (``constraints/corr/core_ports.sdc`` and ``shift.sdc``) and the
+hand-off SDC carries them, in ns from the partition's mean ``core_clk``
+arrival (``scan_clk`` in ``shift``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - ``func``, ``mbist``
+     - ``shift``
+   * - input delay, max (outside)
+     - 5.0
+     - 26.0
+   * - input delay, min (hold)
+     - 0.0
+     - 0.0
+   * - output delay, max (outside)
+     - 5.0
+     - 20.0
+   * - output delay, min (output hold budget: no change before +0.05)
+     - -0.05
+     - -0.05
 
 The figures below come from ``make check-flat-timing`` at commit 3dfbf91 on
 the layouts of the release run (commit 20c428f). It links the top's and the
@@ -770,14 +799,3 @@ Known limits
 * The release run leaves out the DRC deck's extra rules, as the release bars
   do at this size; the run before it ran them on the same layouts with no
   marker (``runs/008-clean-signoff.rst``).
-* The partition's outputs change later at the fast corner than its port
-  budgets ask, because its last hold repair pads the output ports
-  (``runs/012-partition-output-fanout.rst``). The signed-off top does not
-  rely on this: its paths would still meet hold if every partition output
-  changed as early as 0.029 ns before the partition's mean clock, and the
-  outputs change 0.130 ns or more after it. Flat timing reports both
-  figures for every output, with a NOTE where the top needs more than the
-  budget (``runs/017-partition-output-need.rst``). The top's layout flow,
-  however, needed 693 more hold buffers when re-run against a partition
-  without the padding. A partition laid out again should keep its outputs
-  at least as late as now until its budgets carry a minimum output delay.

@@ -884,10 +884,27 @@ therefore never be clocked after the registers of its capture row, and the
 clock tree step stops if one is. The single-port macros are about 0.14 ns
 faster.
 
-In the first routed partition each macro's clock arrives at 1.19 to 1.20 ns
-and its capture row's at 1.23 to 1.30 ns, so the skew adds to the read
-path's margin. The partition's worst setup slack is +0.77 ns at the slow
-corner (see ``runs/``).
+Since release 1.3 each macro is also clocked well ahead of the registers
+that write it, because its inputs need up to 0.25 ns more hold at the fast
+corner than the registers' clock skew leaves. The macros, found by query,
+leave the clock tree before it is built. Each takes a chain of
+``sg13g2_buf_8`` of its own, one stage per 800 um, from the deepest tree net
+that all its writers share, where that gives the lead, and from the
+partition's clock input otherwise. The lead it needs at each corner is the
+library hold time plus the hold uncertainty, less the shortest data delay
+from a writer's clock pin, plus a margin. The writers of every macro are
+spread over the partition, so the chains start at the clock input, and there
+they give 0.03 to 0.22 ns of lead at fast against 0.31 to 0.37 ns needed.
+Seven delay stages ahead of the registers' tree (``sg13g2_buf_4``) give the
+rest, for 0.46 to 0.58 ns on the routed partition; they move every register
+alike, so the skew stays, and the partition's insertion delay grows to about
+2.0 ns at slow, within its 2.31 ns budget. The clock tree step measures each
+lead with propagated clocks and the 5% derates, the writers' earliest
+arrival against the macro's latest, reports it with the input hold, the
+write and BIST setup and the read capture setup of each macro, and stops if
+a write or BIST path keeps less than 0.3 ns of setup at slow. Both ports of
+a two-port macro take the same chain. The read capture row is clocked 1.3 to
+1.6 ns after its macro at slow, which the read path gains (``runs/018``).
 
 Test
 ----

@@ -235,3 +235,16 @@ corner. A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - ``018-partition-hold-repair``
+     - 49cba7e
+     - both
+     - record, SIGNOFF PASS at both levels with the DRC deck's extra rules;
+       partition hold buffers 1,802 to 274 (library only: 1,182), top 188
+       to 60; SRAMs clocked ahead of their writers, output hold budget
+       0.05 ns, top scan roots balanced after routing
+     - partition +0.843, top +1.116, flat +0.843
+     - 0
+     - partition +0.053, top +0.057 (shift), flat +0.090 (+0.057 shift)
+     - 0
+     - 0
+     - 295,395 and 164,875
