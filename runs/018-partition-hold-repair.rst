@@ -301,8 +301,9 @@ levels from the RTL to GDS, and gave::
    SIGNOFF PASS brachium: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 The DRC with the extra rules took 29 minutes at the partition and 54 at the
-top and found no marker. The figures went into ``runs/signoff.csv``. The
-own checks of that run are listed in ``runs/019-release-1.3.rst``.
+top and found no marker. The figures went into ``runs/signoff.csv``. Every
+own check and the hand-off passed, with the figures that
+``runs/019-release-1.3.rst`` lists for the release run.
 
 .. list-table::
    :header-rows: 1

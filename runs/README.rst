@@ -248,3 +248,14 @@ corner. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 295,395 and 164,875
+   * - ``019-release-1.3``
+     - 7ba609b
+     - both
+     - release, SIGNOFF PASS at both levels, every own check, hand-off;
+       final DEFs identical to the record run's (``018``)
+     - partition +0.843, top +1.116, flat +0.843
+     - 0
+     - partition +0.053, top +0.057 (shift), flat +0.090 (+0.057 shift)
+     - 0
+     - 0
+     - 295,395 and 164,875
