@@ -11,8 +11,8 @@ include tools/tools.mk
 
 CORR_RTL = $(sort $(wildcard rtl/common/*.v rtl/corr/*.v))
 TOP_RTL = $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) rtl/corr/corr.v
-CORR_SDC = constraints/corr/func.sdc constraints/corr/core_ports.sdc constraints/mean_arrival.tcl
-TOP_SDC = constraints/brachium/func.sdc constraints/brachium/ports.sdc constraints/mean_arrival.tcl
+CORR_SDC = constraints/corr/func.sdc constraints/corr/core_ports.sdc constraints/grades.tcl constraints/mean_arrival.tcl
+TOP_SDC = constraints/brachium/func.sdc constraints/brachium/shift.sdc constraints/brachium/ports.sdc constraints/grades.tcl constraints/mean_arrival.tcl
 CORR_SETTINGS = flow/corr/settings.tcl flow/common/liberty.tcl tools/tools.mk
 
 export BUILD_DIR = $(CORR)

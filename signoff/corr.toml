@@ -1,26 +1,23 @@
-include = "signoff/corr.limits.toml"
-design = "designs/corr.json"
+include = ["signoff/corr.limits.toml", "signoff/corr.base.toml"]
 
 # the bench run whose activity gives power; the idle-power check sets test=idle
 [vars]
 power_run = "test=workload,seed=1"
 
-[files]
-synth = "build/corr/synth.v"
-def = "build/corr/final.def"
-gds = "build/corr/final.gds"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/corr/func.sdc"]
+vars = { GRADE = "120" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/corr/mbist.sdc"]
+vars = { GRADE = "120" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/corr/shift.sdc"]
+vars = { GRADE = "120" }
 
 # partition port budgets: the top keeps 5.0 ns of each port path and the
 # partition 3.33 ns, from the mean clock arrival
@@ -31,47 +28,3 @@ input_ns = [0.0, 5.0]
 output_ns = [-0.05, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
-
-# scan shift: half the scan period on each side
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [-0.05, 20.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# the partition inside the top, in the gating bench's runs: gaps of 1, 2
-# and 7 cycles between bins in every pass type, each pass's memory accesses
-# counted against the plan
-[[extra_bench]]
-top = "brachium_gating_tb"
-files = ["rtl/common/sync_2ff.v", "rtl/common/reset_sync.v", "rtl/common/clock_gate.v", "rtl/common/clock_mux.v",
-         "rtl/top/brachium.v", "rtl/top/ahb_slave.v", "rtl/top/cal_seq.v", "rtl/top/clk_ctrl.v", "rtl/top/dump_buf.v",
-         "rtl/top/host_bridge.v", "rtl/top/host_bridge_core.v", "rtl/top/host_bridge_fab.v", "rtl/top/in_stage.v",
-         "rtl/top/mbist_ctrl.v", "rtl/top/out_merge.v", "rtl/top/rst_ctrl.v",
-         "model/brachium_model.sv", "tb/sram_fault_pkg.sv", "tests/brachium_gating_tb.sv"]
-plusargs = ["+test=gaps +seed=11"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = "tb/sram/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = "tb/sram/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = "tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
-
-[power]
-workload = "$power_run"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"

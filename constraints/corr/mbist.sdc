@@ -1,7 +1,9 @@
+source constraints/grades.tcl
+
 # core clock
-create_clock -name core_clk -period 8.333 [get_ports core_clk]
-set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
-set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks core_clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks core_clk]
 
 # the march runs on the functional clock with scan off, so mbist times the
 # same paths as func; the bist_* ports carry the march commands at full rate

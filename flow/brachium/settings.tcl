@@ -4,6 +4,9 @@ set build_dir build/brachium
 set netlist $build_dir/synth.v
 set func_sdc constraints/brachium/func.sdc
 set shift_sdc constraints/brachium/shift.sdc
+# the layout is closed against the faster speed grade, whose constraints
+# the 120 MHz grade's contain (constraints/grades.tcl)
+set ::GRADE 140
 set threads 6
 
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -4,6 +4,9 @@ if {[info exists ::env(BUILD_DIR)]} {
     set build $::env(BUILD_DIR)
 }
 set sdc constraints/corr/func.sdc
+# the layout is closed against the faster speed grade, whose constraints
+# the 120 MHz grade's contain (constraints/grades.tcl)
+set ::GRADE 140
 
 set_thread_count 6
 

@@ -1,0 +1,28 @@
+include = ["signoff/brachium-140.limits.toml", "signoff/brachium.base.toml"]
+
+# the bench run whose activity gives power; the idle-power check sets test=idle
+[vars]
+power_run = "test=workload,seed=1"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/brachium/func.sdc"]
+vars = { GRADE = "140" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/brachium/mbist.sdc"]
+vars = { GRADE = "140" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/brachium/shift.sdc"]
+vars = { GRADE = "140" }
+
+# the partition, signed off at this grade
+[[macro]]
+name = "corr"
+lef = "build/corr/corr.lef"
+gds = "build/corr/final.gds"
+lib = { slow = "build/corr/corr_slow.lib", typical = "build/corr/corr_typ.lib", fast = "build/corr/corr_fast.lib" }
+report = "build/signoff/corr-140/report.json"

@@ -1,0 +1,31 @@
+include = ["signoff/corr-140.limits.toml", "signoff/corr.base.toml"]
+
+# the bench run whose activity gives power; the idle-power check sets test=idle
+[vars]
+power_run = "test=workload,seed=1"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/corr/func.sdc"]
+vars = { GRADE = "140" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/corr/mbist.sdc"]
+vars = { GRADE = "140" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/corr/shift.sdc"]
+vars = { GRADE = "140" }
+
+# partition port budgets at 140 MHz: the top keeps 4.29 ns of each port
+# path and the partition 2.86 ns, from the mean clock arrival, the split of
+# 120 MHz
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.29]
+output_ns = [-0.05, 4.29]
+driver = "sg13g2_buf_4"
+load_ff = 10
