@@ -1,4 +1,4 @@
-set options [dict create lanes "" threads 6 blackbox "" clock_gate "" clocks core_clk resets core_rst_n constants {scan_en: 0} wall 600]
+set options [dict create lanes "" threads 6 blackbox "" clock_gate "" clocks core_clk resets core_rst_n constants {scan_en: 0} wall 600 grade 140]
 foreach {name value} $argv {
     dict set options $name $value
 }
@@ -69,6 +69,7 @@ set env(DESIGN_HOME) [file normalize constraints]
 set sdc_dir [dict get $options sdc_dir]
 set wrapper [open $out/func_read.sdc w]
 puts $wrapper "source [file join $sdc_dir sdc.tcl]"
+puts $wrapper "set ::GRADE [dict get $options grade]"
 puts $wrapper "source [file normalize [dict get $options sdc]]"
 close $wrapper
 read_sdc -read_dir $sdc_dir $out/func_read.sdc

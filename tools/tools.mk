@@ -1,5 +1,8 @@
 THREADS = 6
 
+# synthesis maps against the faster speed grade's constraints
+SYNTH_GRADE = 140
+
 SYNTH = gatesyn tools/synth.tcl
 PNR = laypnr -no_init -exit
 EQUIV = tools/equiv.sh
@@ -10,7 +13,7 @@ SIGNOFF_HELPERS = $(patsubst %/bin,%,$(patsubst %/,%,$(dir $(realpath $(shell co
 
 # $(call synthesize,LEVEL,TOP,FILE_LIST,OUT,MORE)
 synthesize = $(SYNTH) level $(1) top $(2) files $(3) out $(4) \
-	sdc constraints/$(1)/func.sdc threads $(THREADS) $(5) \
+	sdc constraints/$(1)/func.sdc grade $(SYNTH_GRADE) threads $(THREADS) $(5) \
 	sdc_dir $(or $(SIGNOFF_HELPERS),$(error the sign-off command is not installed))
 
 # the layout tool's tree builder spends skew on timing unless bounded; the
