@@ -1,13 +1,15 @@
 Brachium-2SB design plan
 ========================
 
-Brachium-2SB corrects one 60 MHz IF sub-band in the digital back end of a
+Brachium-2SB corrects one IF sub-band in the digital back end of a
 dual-polarization sideband-separating receiver. It follows the channelizer,
-takes one frequency bin every two cycles of the 120 MHz core clock, applies a
-4x4 complex matrix to the bin's four samples and returns the upper and lower
-sidebands of both polarizations. In calibration mode the same multipliers
-accumulate each bin's input covariance, and the host reads the sums over an
-AHB-Lite slave and solves for new matrices.
+takes one frequency bin every two cycles of the core clock, applies a 4x4
+complex matrix to the bin's four samples and returns the upper and lower
+sidebands of both polarizations. The core clock runs at 120 MHz for a 60 MHz
+sub-band, or at 140 MHz for a 70 MHz sub-band in the faster speed grade. In
+calibration mode the same multipliers accumulate each bin's input
+covariance, and the host reads the sums over an AHB-Lite slave and solves
+for new matrices.
 
 The block is built in IHP SG13G2 as a top level and one hardened partition
 that is placed four times. It contains 20 SRAM macros and 74,746 standard
@@ -50,18 +52,22 @@ Clocks and modes
    :header-rows: 1
 
    * - Clock
-     - Period
+     - Period, 120 MHz grade
+     - Period, 140 MHz grade
      - Source
      - Relation
    * - ``core_clk``
      - 8.333 ns (120 MHz)
+     - 7.143 ns (140 MHz)
      - channelizer
      -
    * - ``fab_clk``
      - 16.667 ns (60 MHz)
+     - 16.667 ns (60 MHz)
      - host fabric
      - asynchronous to ``core_clk``
    * - ``scan_clk``
+     - 40 ns (25 MHz)
      - 40 ns (25 MHz)
      - tester
      - asynchronous to both
@@ -80,8 +86,8 @@ partition constraints create ``scan_clk`` on that port instead.
      - every functional path, macros on their functional pins
    * - ``mbist``
      - ``core_clk``, ``fab_clk``
-     - the BIST command and compare paths at 120 MHz, macros on their BIST
-       pins
+     - the BIST command and compare paths at the core clock, macros on
+       their BIST pins
    * - ``shift``
      - ``scan_clk``
      - scan shift at 25 MHz with ``test_mode`` and ``scan_en`` high
@@ -91,7 +97,38 @@ corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C), with
 typical (1.20 V, 25 C) for power. Note that the kit characterizes the SRAM
 macros' fast corner at -55 C, so hold at the fast corner combines -55 C
 macro models with -40 C cell models. Every check uses 250 ps of setup
-uncertainty, 50 ps of hold uncertainty and a 5% on-chip variation derate.
+uncertainty, 50 ps of hold uncertainty and a 5% on-chip variation derate,
+at both speed grades.
+
+Speed grades
+~~~~~~~~~~~~
+
+One layout is signed off at two speed grades. Both grades share the
+netlists, the GDS and the parasitics, and with them the function at the
+ports, the 15-cycle latency, the pins, the outline and the memories. Only
+the core clock's period and the budgets that follow from it differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``core_clk``
+     - Sign-off levels
+   * - 120 MHz
+     - 8.333 ns
+     - ``corr``, ``brachium``
+   * - 140 MHz
+     - 7.143 ns
+     - ``corr-140``, ``brachium-140``
+
+Each sign-off level has its own constraints for ``func``, ``mbist`` and
+``shift``, with the same clock, mode and port names at both grades. Every
+constraint file takes its periods and budgets from one table of grades
+(``constraints/grades.tcl``), selected by the variable ``GRADE`` that each
+sign-off mode sets. Both levels are synthesized, placed, clocked, routed and
+repaired against the 140 MHz constraints, the tighter set, and the 120 MHz
+constraints time the same layout for the 120 MHz sign-off. Hold, insertion
+delay, scan shift and the supply grid do not depend on the period.
 
 Data flow
 ---------
@@ -691,8 +728,9 @@ the synchronizers and reset synchronizers, the AHB slave's status flags and
 synthesis gives gates of its own. The enable of the input stage comes from
 the ``in_valid`` port and is timed against the 3.8 ns input budget, the
 spine wire to the root and the gate's earlier clock. The other enables come
-from registers. Every enable path is timed by the clock gating checks at
-the slow and fast corners.
+from registers. Every enable path, those of the four partition gates at the
+root among them, is timed by the clock gating checks at the slow and fast
+corners at the core period of each grade.
 
 The gates of the input stage, the result merge, the MBIST controller and the
 bridge stand in a row through the core root, beside the partition gates, so
@@ -764,7 +802,8 @@ functional tree.
 
 The core and fabric domains meet only in the synchronizer wrappers and the
 host bridge. The crossing paths are bounded by a maximum delay of one core
-period (8.333 ns) rather than cut, so a long crossing wire is still caught.
+period of the grade (8.333 or 7.143 ns) rather than cut, so a long crossing
+wire is still caught.
 
 Skew between the four partition pins is kept low by matching the branches in
 length and buffer count. The skew that counts is between the registers on
@@ -779,10 +818,12 @@ Resets
 released through a synchronizer in their own domain in ``rst_ctrl``. In test
 mode the synchronizers are bypassed, so the tester controls reset directly.
 The synchronized core reset feeds the top's core logic and the four
-partitions' ``core_rst_n`` ports. Its release is timed at 120 MHz (recovery
-and removal) and is budgeted like any partition port. The partition clocks
-run during reset and for 16 cycles after it, so every partition flop sees
-the release on a running clock. Both halves of the host bridge are reset by
+partitions' ``core_rst_n`` ports. Its release is timed at the grade's core
+period (recovery and removal), the path from the ``core_rst_n`` port to its
+synchronizer is bounded by the same period, and at the partition it is
+budgeted like any partition port. The partition clocks run during reset and
+for 16 cycles after it, so every partition flop sees the release on a
+running clock. Both halves of the host bridge are reset by
 either reset. The behaviour of each reset alone is given in the interface
 specification.
 
@@ -816,6 +857,15 @@ the partitions and macros by query, as "Maximizing Hierarchical Design
 Throughput for Today's Large Designs" suggests for mesh definitions in its
 section "Hierarchical Flows for Planning Speed and Accuracy".
 
+The limit holds at each grade in the cases that draw the most current, not
+only at the workload. In at-speed MBIST every one of the 20 SRAMs reads or
+writes in every cycle, about 3.4 times the SRAM current of the workload, and
+a calibration pass with its dump writes the dump SRAMs, which draw nothing
+at the workload. Each level's drop is therefore checked on both rails at
+both grades in three cases: the workload, at-speed MBIST and a calibration
+pass with its dump (review row G2). Where a case exceeds the limit, straps
+are added over the macros.
+
 Time budgets
 ------------
 
@@ -831,13 +881,35 @@ Partition ports
 
 Every partition input is registered at once inside the partition and every
 output comes straight from a register, so each port path crosses the
-boundary once. The partition's constraints set an input delay and an output
-delay of 5.0 ns on every data port, measured from the mean arrival of
-``core_clk`` at the sinks. The partition therefore has 8.333 - 5.0 = 3.33 ns
-for each port path inside it, and the top has 5.0 ns (60% of the period) for
-the spine crossing. The longest crossings are about 2.5 mm, from the west
-input register to the bin pins of NE and SE, and from the result pins of NW
-and SW to the east output register.
+boundary once. The partition's constraints set the same input and output
+delay on every data port, measured from the mean arrival of ``core_clk`` at
+the sinks. The top keeps 60% of the core period for the spine crossing and
+the partition the rest. The longest crossings are about 2.5 mm, from the
+west input register to the bin pins of NE and SE, and from the result pins
+of NW and SW to the east output register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget (ns)
+     - 120 MHz grade
+     - 140 MHz grade
+   * - input and output delay, max (outside)
+     - 5.0
+     - 4.29
+   * - left inside
+     - 8.333 - 5.0 = 3.33
+     - 7.143 - 4.29 = 2.85
+   * - input delay, min
+     - 0.0
+     - 0.0
+   * - output delay, min (output hold budget)
+     - -0.05
+     - -0.05
+
+At 140 MHz, 60% of the period is 4.286 ns, rounded to 4.29 ns. The hold
+budgets are the same at both grades, because hold does not depend on the
+period. As at 120 MHz, the split is moved if flat timing disagrees with it.
 
 Top ports
 ~~~~~~~~~
@@ -848,23 +920,34 @@ Top ports
    * - Ports
      - Clock
      - External delay (ns)
-     - Left inside (ns)
+     - Left inside, 120 MHz (ns)
+     - Left inside, 140 MHz (ns)
    * - ``in_valid``, ``in_data`` (input), ``in_ready`` (output)
      - ``core_clk``
      - 3.8
      - 4.53
+     - 3.34
    * - ``res_valid``, ``res_bin``, ``res_data`` (output)
      - ``core_clk``
      - 3.3
      - 5.03
+     - 3.84
    * - ``ahb_*`` (both ways)
      - ``fab_clk``
      - 8.3
      - 8.37
+     - 8.37
 
 These delays are also measured from the mean clock arrival at the block's
 sinks. Uncertainty and the register's setup come out of the time left
-inside.
+inside. The external delays are the same at both grades, because they stand
+for the channelizer's and the integrator's clock to output, setup and wires,
+which do not shrink with the period. The block's share of each core port
+path therefore shrinks by the full 1.19 ns between the grades. The tightest
+is ``in_valid`` into the input stage's clock gate at the root: its route from
+the west edge, the transfer logic and the gate's setup must fit in what is
+left after the gate's clock, which is earlier than its sinks (review row
+G1).
 
 Macro read path
 ~~~~~~~~~~~~~~~
@@ -872,7 +955,7 @@ Macro read path
 The path from a macro's clock to its capture register is the tightest in the
 partition. The two-port macro's clock to ``DOUT`` at the slow corner is 6.56
 to 6.86 ns across the kit's Liberty table, and a scan flop's setup is 0.27 to
-0.34 ns.
+0.34 ns. At 120 MHz the read leaves
 
 ``8.333 - 1.05 x 6.7 - 0.25 - 0.3 = 0.75 ns``
 
@@ -906,22 +989,53 @@ a write or BIST path keeps less than 0.3 ns of setup at slow. Both ports of
 a two-port macro take the same chain. The read capture row is clocked 1.3 to
 1.6 ns after its macro at slow, which the read path gains (``runs/018``).
 
+Macro paths at 140 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 7.143 ns a read fits only if the macro is clocked earlier than its read
+capture row. Within the slew and load bounds above the SRAMs take 6.4 to
+6.6 ns from clock to ``DOUT`` at slow, 6.7 to 6.9 ns with the 5% derate.
+With the capture row clocked later than its macro by the lead, a read path
+meets setup when
+
+``7.143 + lead - 1.05 x (clock to DOUT) - 0.25 - (capture setup) - (wire and skew) >= 0``
+
+For the slowest macro (6.93 ns derated) and a setup of 0.3 ns the terms
+without the lead give 7.143 - 6.93 - 0.25 - 0.3 = -0.34 ns. Every macro at
+both levels, the partition's four and the top's four dump memories, must
+therefore keep a lead at slow of more than 0.34 ns plus its own wire and
+skew. On release 1.3's partition the tree step read 1.933 to 2.391 ns of
+read capture setup at 8.333 ns (``runs/018``), so the same paths keep 0.743
+to 1.201 ns at 7.143 ns. The dump memories of release 1.1 read 1.34 to
+1.63 ns at 8.333 ns (``runs/011``), which is 0.15 to 0.44 ns at 7.143 ns, so
+the dump reads are the tighter.
+
+A larger lead takes setup from the write and BIST paths into the macro. The
+stop rules stay and are counted at 7.143 ns. The partition's clock tree step
+stops if a write or BIST path into a macro keeps less than 0.3 ns of setup
+at slow (``macro_setup_floor``), and the top's if a dump memory's write path
+does (``memory_setup_floor``). The tightest of release 1.3's partition, the
+64-bit matrix macro's write path, kept 1.795 ns at 8.333 ns (``runs/018``),
+about 0.6 ns at 7.143 ns. Each level's clock tree step reports every
+macro's read capture slack at the grade's period, beside its lead, input
+hold and write and BIST setup.
+
 Test
 ----
 
 MBIST
 ~~~~~
 
-``mbist_ctrl`` runs March C- on all 20 macros in parallel at 120 MHz. It is
-started from the host whether or not bins flow, and it never waits for a
-bin 0. The controller drops ``in_ready``, waits until no bin is in flight,
-switches the BIST enables with both memory enables low for a cycle on each
-side, and broadcasts one command a cycle (address, operation and data
-background). The command passes a register stage at each partition port and
-another beside each macro. The comparator at each macro reads the functional
-read register, and the expected value travels with the command, so no
-compare needs a latency setting. One sticky fail bit per macro, a done bit
-and an aborted bit are read over AHB.
+``mbist_ctrl`` runs March C- on all 20 macros in parallel at the core clock
+of either grade. It is started from the host whether or not bins flow, and
+it never waits for a bin 0. The controller drops ``in_ready``, waits until
+no bin is in flight, switches the BIST enables with both memory enables low
+for a cycle on each side, and broadcasts one command a cycle (address,
+operation and data background). The command passes a register stage at
+each partition port and another beside each macro. The comparator at each
+macro reads the functional read register, and the expected value travels
+with the command, so no compare needs a latency setting. One sticky fail
+bit per macro, a done bit and an aborted bit are read over AHB.
 
 .. list-table::
    :header-rows: 1
@@ -930,11 +1044,13 @@ and an aborted bit are read over AHB.
      - Core cycles
    * - drain (latency 15 plus one)
      - at most 16
-   * - enable switching, entry and exit
+   * - enable guard cycles, one on each side of the switch at entry and
+       exit
      - 4
    * - march, 10 operations x 512 words
      - 5,120
-   * - command and compare pipeline, start and end
+   * - both command register stages, the read and the compare, at start and
+       end
      - about 10
    * - total
      - about 5,150, against 6,000
@@ -942,8 +1058,11 @@ and an aborted bit are read over AHB.
 Every macro has 512 words, so one address sequence covers all of them, and
 the 32-bit matrix macro adds no cycles. The two-port macros write on port A
 and read on port B in the march as in function. The run leaves about 850
-cycles of margin. An idle smoke test in the simulator took 5,135 core
-cycles, and the bench's figure is recorded in ``runs/``.
+cycles of margin. The bench's ``mbist`` run counted 5,132 cycles at release
+1.3 (``runs/019``), within the plan's count, which takes the longest drain.
+The count is in core cycles and the same at both grades, so about 5,150
+cycles take 42.9 us at 120 MHz and 36.8 us at 140 MHz, against 50.0 and
+42.9 us for the limit of 6,000 (review row G5).
 
 Scan
 ~~~~
@@ -1091,12 +1210,20 @@ Derived figures
      - 1.5% + 1.5%
      - 3%
      - none, split
-   * - macro read path, wire and skew
+   * - macro read path at 120 MHz, wire and skew
      - 0.75 ns budget
      - setup at the slow corner
      - 0.54 ns at the table's far corner
+   * - macro read path at 140 MHz, lead over the capture row
+     - more than 0.34 ns plus wire and skew
+     - setup at the slow corner
+     - 0.743 to 1.201 ns on release 1.3's partition paths
+   * - macro write and BIST setup at 140 MHz
+     - about 0.6 ns on release 1.3's tightest path
+     - 0.3 ns at the slow corner
+     - about 0.3 ns
    * - MBIST run
-     - about 5,150 cycles
+     - about 5,150 cycles (36.8 us at 140 MHz)
      - 6,000
      - about 850 cycles
    * - partition flops
