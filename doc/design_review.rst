@@ -295,6 +295,67 @@ covers each row is named in the test plan (``doc/verification.rst``).
      - The macros are found by query, four at ``LANES`` = 3.
      - the tree step's macro report lists every macro of the netlist
 
+   * - G1
+     - Top port budgets scaled with the period (3.26 ns on the bins, 2.83 ns
+       on the results) stand for the channelizer's and the integrator's
+       clock to output, setup and wires, which do not shrink at 140 MHz. A
+       channelizer that still takes 3.8 ns leaves the bins 0.54 ns less than
+       the grade's sign-off checked, and the results 0.47 ns less. The
+       tightest path, ``in_valid`` from the west edge about 1,715 um to the
+       input stage's gate at the root, whose clock is earlier than its
+       sinks, keeps under 0.9 ns for route, logic and gate setup, where
+       release 1.1 had up to 2.08 ns.
+     - serious
+     - The grade keeps the absolute 3.8 ns on ``in_*`` (``in_ready`` among
+       them) and 3.3 ns on ``res_*`` in its limits, and the ``in_valid``
+       enable path is closed against them at 7.143 ns.
+     - ``brachium-140`` sign-off ``sdc`` and ``slack``; the top's clock
+       gating checks at slow and fast at 7.143 ns;
+       ``check-flat-timing`` at the grade (``runs/020``, ``runs/021``,
+       ``runs/022``)
+   * - G2
+     - Static IR is held only at the workload's power, but at-speed MBIST at
+       140 MHz reads or writes all 20 SRAMs every cycle: about 1,066 pJ a
+       cycle from the typical Liberty, 149 mW, against about 315 pJ (44 mW)
+       of SRAM energy at the workload, for 5,132 cycles (37 us). The dump
+       SRAMs draw nothing at the workload, and a calibration pass with its
+       dump takes about 132 mW. The case with the most current on each rail
+       is not checked.
+     - serious
+     - Static IR per level and rail at most 1.5% at each grade in at-speed
+       MBIST and in a calibration pass with its dump as well as at the
+       workload, with straps added over the macros where needed.
+     - ``check-ir-split`` on each level's power in ``mbist``, a calibration
+       pass with its dump and the workload, at 120 and 140 MHz
+       (``runs/020``, ``runs/022``)
+   * - G3
+     - Release 1.3's bound "no higher than release 1.2's 136.0 mW" and the
+       grade's "at most 3% above release 1.3" (139.4 mW) would both hold at
+       120 MHz, so 138 mW passes one and fails the other.
+     - minor
+     - The 3% bound over release 1.3's 135.35 mW replaces release 1.3's
+       bound at 120 MHz.
+     - sign-off power at the 120 MHz workload in the release run
+       (``runs/022``)
+   * - G4
+     - A hand-off built from the 120 MHz constraints alone gives a 140 MHz
+       chip an 8.333 ns SDC and 120 MHz budgets, not the set that the
+       layout was closed against.
+     - minor
+     - The SDC for each mode and corner, the partition budget table and the
+       flat timing reports come once for each grade, named by it.
+     - the ``make handoff`` manifest listing both grades' files;
+       ``handoff-sdc-selftest`` on each grade's copies (``runs/022``)
+   * - G5
+     - MBIST at 140 MHz given as "the same 5,132 cycles" does not match the
+       plan's own count of 5,120 march cycles and a drain of up to 16.
+     - minor
+     - The grade keeps the cycles that the bench counts (5,132 at release
+       1.3). The plan's count with the drain, the enable guard cycles and
+       both command register stages is about 5,150, within 6,000.
+     - the bench's ``mbist_cycles`` FIGURE at both grades in the release
+       run (``runs/022``)
+
 Rows S1 to S3 were found later by reading the plan, and the interface
 specification (``doc/interface.rst``) settles them. Rows L1 to L4 come from
 the review of the change to three lanes, which the first synthesis called
@@ -302,4 +363,7 @@ for (``runs/001-lanes.rst``). Row A1 is a change of the reset plan that the
 testbench's ``fab_reset`` run called for. Rows C1 to C4 come from the
 review of the clock gating change of release 1.1, and row C5 from building
 it against the release-1.0 bench. Rows H1 to H4 come from the review of the
-partition's hold repair and output hold budget for release 1.3.
+partition's hold repair and output hold budget for release 1.3, and rows G1
+to G5 from the review of the 140 MHz speed grade for release 1.4. Their
+runs are ``020`` (release 1.3's layout timed at 140 MHz), ``021`` (closing
+the grade) and ``022`` (release 1.4).
