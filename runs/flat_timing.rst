@@ -1,5 +1,13 @@
-Flat timing across both levels
-==============================
+First flat timing run (commit e523546)
+======================================
+
+This is the record of the first flat timing run across both levels at
+120 MHz, made before release 1.0 on the partition of
+``runs/003-corr-routed-signoff.rst`` and the top of
+``runs/004-top-routed-signoff.rst`` (commit e523546). Its figures are those
+of these early layouts only. The flat timing figures of
+release 1.3 are in ``runs/019-release-1.3.rst``, and those of release 1.4 at
+both grades in ``runs/022``.
 
 Flat timing links the top's routed netlist with the partition's netlist
 behind ``u_corr0`` to ``u_corr3``, reads the top's parasitics and the
