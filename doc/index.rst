@@ -1,8 +1,9 @@
 Brachium-2SB
 ============
 
-Brachium-2SB is a polarization and sideband correction block in IHP SG13G2
-at 120 MHz. These documents form its reference manual.
+Brachium-2SB is a polarization and sideband correction block in IHP SG13G2,
+signed off at 120 MHz and at 140 MHz from one layout. These documents form
+its reference manual.
 
 .. toctree::
    :maxdepth: 2
@@ -12,3 +13,4 @@ at 120 MHz. These documents form its reference manual.
    verification
    design_review
    integration
+   history

@@ -1,0 +1,110 @@
+Release history
+===============
+
+Every release of Brachium-2SB rebuilds both levels from the RTL to GDS in a
+fresh clone with an empty build folder, signs them off with the release
+bars, runs every own check and builds the hand-off. A release is named by
+its commit. The table of releases and the state of the current one are in the
+README, and the record of every run in ``runs/``.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 7ba609b. It changes the layout flows and the
+partition's constraints of release 1.2 and keeps its RTL, bench and
+reference model (``runs/018``). The changes are these:
+
+* Synthesis, layout and the own timing read the cell and SRAM Liberty that
+  sign-off reads, found by one query (``flow/common/liberty.tcl``).
+* The partition's four SRAMs are clocked ahead of the registers that write
+  them, by chains from the clock input and seven delay stages ahead of the
+  registers' tree.
+* Every hold repair mends only the ends under its margin, each margin taken
+  from the measured gap between that stage's parasitic estimate and
+  sign-off's extraction, and a hold ECO on the extracted routed partition
+  replaces the repair on routed wires.
+* Each partition output changes no earlier than 0.05 ns after the
+  partition's mean clock at fast, its minimum output delay.
+* The top's layout flow balances its scan roots again after global and
+  detailed routing.
+
+The partition carries 274 hold buffers where release 1.2 had 1,802 (1,182
+with the library change alone), and the top 60 where it had 188. The
+release run from a fresh clone of 7ba609b gave::
+
+   SIGNOFF PASS corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS brachium: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS check-floorplan, check-macro-paths, check-insertion, check-flat-timing,
+        check-ir-split, check-scan-shift, check-xprop, check-idle-power,
+        check-gds-tree, antenna-strict, handoff
+
+Its record is ``runs/019-release-1.3.rst``, with the figures of the release
+run. Its final layouts are byte for byte those of the record run at commit
+49cba7e (``runs/018``), whose figures are ``runs/signoff.csv``.
+
+With release 1.3 the partition's hold is repaired at its causes. Release
+1.2's design rebuilt with the library change alone is the baseline. Each
+SRAM's lead is derived and checked with propagated clocks and derates at
+both corners and reported per macro by the clock tree step, which stops if
+a write or BIST path keeps less than 0.3 ns of setup at slow. The register
+``D`` chains were classed by cause. All start at input ports and were made
+by the repair margin, none by tree skew. The output hold budget of 0.05 ns
+stands in the constraints, the integration notes and the hand-off SDC, and
+flat timing fails an output that changes earlier. The 693 top hold buffers
+that an unpadded partition once cost were traced to the scan roots' balance
+on placement estimates, which the top's flow now repeats after routing.
+Release 1.2's flat shift hold of +0.017 ns became +0.057 ns. Review rows H1
+to H4 are in ``doc/design_review.rst``.
+
+After release 1.2, flat timing gained, for each partition output at the
+fast corner, its earliest change and the earliest change that the top's
+paths allow (``runs/017``).
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 64d1847, with the design and layout of release 1.1.
+Its release run is ``runs/016``, and its layouts and figures equal those of
+release 1.1.
+
+With release 1.2 the hand-off's constraints come as a copy for each mode
+and corner, with the port budgets counted from the registers that sign-off
+resolved at that corner. The copies of release 1.1 served both corners with
+one register, up to 0.023 ns from the mean at the top, and were resolved on
+the flow's extraction, which read the top's shift hold at -0.013 ns where
+sign-off reads it met (``runs/014``). The gating bench counts memory
+accesses against the plan, also at the partition level, and catches two
+more mutants of the current draw (``runs/015``).
+
+A clone of 64d1847 passed CI (13 tests) with the same locked limits.
+Its flow reads the kit's cell Liberty, as it did then. Its whole sign-off
+was not run again.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 9a42438. The top's own register groups are gated,
+with review rows C1 to C5 and their runs, and the dump memories are clocked
+ahead of their registers by an amount that the clock tree step derives from
+their hold time (``runs/010`` to ``runs/012``). The partition hold buffer
+that drove 52 to 54 loads in flat timing was found to be padding on a
+partition output that the top's paths rely on, and the top's ECO now mends
+its fanout at partition outputs (``runs/012``). The release-1.0 bench is
+unchanged, with an extra bench and an RTL assertion for the gating cases.
+Its release run is ``runs/013``. Release 1.2's run repeated its whole
+sign-off on identical layouts.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 20c428f, the first release: both levels to GDS,
+sign-off and the hand-off (``runs/009-release-1.0.rst``). It closed one
+whole sign-off from a clean checkout with SIGNOFF PASS at both levels, the
+GDS merge (``runs/007``), the top's global route overflow at the north
+channel (``runs/006``), bench runs for MBIST faults, test mode and the
+partition clock's run-on, the hand-off target, the BIST and scan maps, and
+the integration notes with the partition budgets.
+
+A clone of 20c428f passed CI (``.ci/run``, 13 tests, the lock among
+them) with the release 1.1 lock in place. Its whole sign-off was not run
+again.
