@@ -121,11 +121,10 @@ the core clock's period and the budgets that follow from it differ.
      - 7.143 ns
      - ``corr-140``, ``brachium-140``
 
-Each sign-off level has its own constraints for ``func``, ``mbist`` and
-``shift``, with the same clock, mode and port names at both grades. Every
-constraint file takes its periods and budgets from one table of grades
-(``constraints/grades.tcl``), selected by the variable ``GRADE`` that each
-sign-off mode sets. Both levels are synthesized, placed, clocked, routed and
+Both grades read the same constraint files for ``func``, ``mbist`` and
+``shift``, with the same clock, mode and port names. Each file takes its
+periods and budgets from one table of grades (``constraints/grades.tcl``),
+selected by the variable ``GRADE`` that each sign-off mode sets. Both levels are synthesized, placed, clocked, routed and
 repaired against the 140 MHz constraints, the tighter set, and the 120 MHz
 constraints time the same layout for the 120 MHz sign-off. Hold, insertion
 delay, scan shift and the supply grid do not depend on the period.
