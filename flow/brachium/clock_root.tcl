@@ -757,13 +757,24 @@ proc memory_figures {} {
     if {![regexp {\s(-?[0-9]+\.[0-9]+)\s+\((MET|VIOLATED)\)} $text -> read_slow]} {
       error "$name: no read path"
     }
-    set write_slow [worst_pin_slack $pins slow max]
-    if {$write_slow < $::memory_setup_floor} {
-      error [format "%s: its write paths keep only %.3f ns of setup at slow" $name $write_slow]
+    set write_pins {}
+    set bist_pins {}
+    foreach pin $pins {
+      if {[string match *_BIST_* [get_full_name $pin]]} {
+        lappend bist_pins $pin
+      } else {
+        lappend write_pins $pin
+      }
     }
+    set write_slow [worst_pin_slack $write_pins slow max]
+    set bist_slow [worst_pin_slack $bist_pins slow max]
     lappend lines [format "memory %-24s clock ahead of its registers %.3f ns fast, %.3f slow" $name {*}$ahead]
-    lappend lines [format "memory %-24s hold %.3f fast, %.3f slow; write setup %.3f slow; read capture setup %.3f slow" \
-      $name [worst_pin_slack $pins fast min] [worst_pin_slack $pins slow min] $write_slow $read_slow]
+    lappend lines [format "memory %-24s hold %.3f fast, %.3f slow; write setup %.3f, BIST setup %.3f slow; read capture setup %.3f slow at %.3f ns" \
+      $name [worst_pin_slack $pins fast min] [worst_pin_slack $pins slow min] $write_slow $bist_slow $read_slow \
+      [get_property [get_clocks core_clk] period]]
+    if {min($write_slow, $bist_slow) < $::memory_setup_floor} {
+      error [format "%s: its write or BIST paths keep only %.3f ns of setup at slow" $name [expr {min($write_slow, $bist_slow)}]]
+    }
   }
   return $lines
 }

@@ -273,8 +273,8 @@ proc macro_clock_report {} {
             $name [[$macro getMaster] getName] [llength $writers] {*}[macro_chain $macro]]
         lappend lines [format "macro %-50s lead %.3f fast, %.3f slow; input hold %.3f fast" \
             $name $lead_fast $lead_slow $hold_fast]
-        lappend lines [format "macro %-50s write setup %.3f, BIST setup %.3f slow; read capture setup %.3f slow, %.3f fast" \
-            $name $write_slow $bist_slow $read_slow $read_fast]
+        lappend lines [format "macro %-50s write setup %.3f, BIST setup %.3f slow; read capture setup %.3f slow, %.3f fast at %.3f ns" \
+            $name $write_slow $bist_slow $read_slow $read_fast [get_property [get_clocks core_clk] period]]
         if {min($write_slow, $bist_slow) < $::macro_setup_floor} {
             error [format "%s: its write or BIST paths keep only %.3f ns of setup at slow" $name [expr {min($write_slow, $bist_slow)}]]
         }
