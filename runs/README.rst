@@ -259,3 +259,24 @@ corner. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 295,395 and 164,875
+   * - ``020-grade-140-baseline``
+     - 7ba609b (layout), 6e42be8 (constraints)
+     - ``corr-140``, ``brachium-140``, flat
+     - release 1.3's layout timed at 140 MHz
+     - partition -0.347, top -0.074, flat -0.347
+     - partition -9.996, top -0.085, flat -40.0
+     - partition +0.053, top +0.057 (shift), flat +0.057 (shift)
+     - -
+     - -
+     - 295,395 and 164,875
+   * - ``021-grade-140-closure``
+     - 284d73c
+     - all four, flat at 140 MHz
+     - GDS, sign-off timing group; synthesis and layout against 7.143 ns
+     - at 140 MHz: partition +0.360, top +0.117, flat +0.142; at 120 MHz:
+       partition +1.002, top +1.307
+     - 0
+     - partition +0.064, top +0.052 (shift), flat +0.048 (shift)
+     - 0
+     - 0
+     - 300,929 and 164,797
