@@ -88,6 +88,6 @@ from = ["u_host_bridge.u_fab.req_write", "u_host_bridge.u_fab.req_addr", "u_host
 reason = "the fabric half's request, held from its toggle until the acknowledge returns; the core half uses it only after the synchronized request toggle"
 
 [power]
-workload = "$power_run"
+workload = "$power_run $power_period"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"

@@ -48,6 +48,6 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 [power]
-workload = "$power_run"
+workload = "$power_run $power_period"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"

@@ -1,8 +1,10 @@
 include = ["signoff/corr.limits.toml", "signoff/corr.base.toml"]
 
-# the bench run whose activity gives power; the idle-power check sets test=idle
+# the bench run whose activity gives power, which the idle-power check sets
+# to test=idle, and the core clock period that the bench runs it at
 [vars]
 power_run = "test=workload,seed=1"
+power_period = "+period_ns=8.333"
 
 [[mode]]
 name = "func"
