@@ -1,10 +1,14 @@
 include = ["signoff/brachium-140.limits.toml", "signoff/brachium.base.toml"]
 
-# the bench run whose activity gives power, which the idle-power check sets
-# to test=idle, and the core clock period that the bench runs it at
+# the bench run whose activity gives power; the idle and IR case runs set
+# their own run and power_case
 [vars]
 power_run = "test=workload,seed=1"
-power_period = "+period_ns=7.143"
+power_case = "signoff/power_workload.toml"
+
+# sign-off gives the bench the period of design.json's first clock, so the
+# grade's period is passed after the run, where it takes precedence
+power_plusargs = "+period_ns=7.143"
 
 [[mode]]
 name = "func"

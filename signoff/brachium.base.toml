@@ -4,6 +4,10 @@
 # of its grade.
 design = "design.json"
 
+# the power window, and in a case beside the workload each partition's power,
+# from the file that power_case names
+include = "$power_case"
+
 [files]
 synth = "build/brachium/synth.v"
 def = "build/brachium/final.def"
@@ -88,6 +92,4 @@ from = ["u_host_bridge.u_fab.req_write", "u_host_bridge.u_fab.req_addr", "u_host
 reason = "the fabric half's request, held from its toggle until the acknowledge returns; the core half uses it only after the synchronized request toggle"
 
 [power]
-workload = "$power_run $power_period"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
+workload = "$power_run $power_plusargs"

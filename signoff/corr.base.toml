@@ -3,6 +3,9 @@
 # with their own limits and read the same build.
 design = "designs/corr.json"
 
+# the power window, from the file that power_case names
+include = "$power_case"
+
 [files]
 synth = "build/corr/synth.v"
 def = "build/corr/final.def"
@@ -48,6 +51,4 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 [power]
-workload = "$power_run $power_period"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
+workload = "$power_run $power_plusargs"
