@@ -6,8 +6,11 @@ import subprocess
 import sys
 from pathlib import Path
 
+from signoff_runs import GRADES, grade_period, other_runs
+
 LIMIT_PCT = 15.0
 PARTITION_COPIES = 4
+PERIOD_TOLERANCE = 0.001
 IDLE_RUN = "test=idle"
 FULL_RUN = "test=workload"
 
@@ -27,7 +30,7 @@ def load(path):
 
 # standard-cell power: the whole less macros (hardened partitions among them)
 # and pads
-def cell_power(report, path, run_word):
+def cell_power(report, path, run_word, level):
     check = report.get("checks", {}).get("power")
     if not check:
         raise CheckError(f"{path} has no power check")
@@ -40,11 +43,17 @@ def cell_power(report, path, run_word):
         if not isinstance(figures.get(name), (int, float)):
             raise CheckError(f"{path} gives no number for {name}")
     total = next((item.get("text", "") for item in check.get("items", []) if item.get("name") == "total"), "")
-    run = re.search(r"on the run (\S+), mode ", total)
+    run = re.search(r"on the run (.+?), mode ", total)
     if not run:
         raise CheckError(f"{path} does not name the run its power comes from")
-    if run_word not in run.group(1).split(","):
+    if run_word not in re.split(r"[,\s]+", run.group(1)):
         raise CheckError(f"{path} measured the run {run.group(1)}, not {run_word}")
+    period = next((item.get("text", "") for item in check.get("items", []) if item.get("name") == "period/core_clk"), "")
+    clock = re.search(r"runs core_clk at (\S+) ns", period)
+    if not clock:
+        raise CheckError(f"{path} gives no period of core_clk in the bench run")
+    if abs(float(clock.group(1)) - grade_period(level)) > PERIOD_TOLERANCE * grade_period(level):
+        raise CheckError(f"{path} ran core_clk at {clock.group(1)} ns, not the grade's {grade_period(level):g} ns")
     cells = figures["power_mw"] - figures["macro_power_mw"] - (figures.get("pad_power_mw") or 0.0)
     return cells, figures, run.group(1)
 
@@ -55,16 +64,11 @@ def changed_inputs(full, idle):
     return [name for name in full_inputs.keys() & idle_inputs.keys() if full_inputs[name] != idle_inputs[name]]
 
 
-def another_run():
-    found = subprocess.run(["pgrep", "-f", "signoff run"], stdout=subprocess.PIPE, text=True)
-    return found.stdout.split()
-
-
-def power_run(level, out, plusargs=None):
-    running = another_run()
+def power_run(level, out, plusargs=None, cores=4):
+    running = other_runs()
     if running:
-        raise CheckError(f"another sign-off run is going (process {' '.join(running)}), so none is started")
-    command = ["signoff", "run", f"signoff/{level}.toml", "--only", "power", "--out", str(out)]
+        raise CheckError(f"another sign-off run is going in this folder (process {' '.join(running)}), so none is started")
+    command = ["signoff", "run", f"signoff/{level}.toml", "--only", "power", "-j", str(cores), "--out", str(out)]
     if plusargs:
         command += ["-D", f"power_run={plusargs}"]
     print(f"running: {' '.join(command)}", flush=True)
@@ -78,7 +82,7 @@ def full_load(reports, level):
             continue
         try:
             report = load(path)
-            found.append((path, report, *cell_power(report, path, FULL_RUN)))
+            found.append((path, report, *cell_power(report, path, FULL_RUN, level)))
         except CheckError as error:
             reasons.append(str(error))
     return found, reasons
@@ -106,7 +110,7 @@ def level_power(reports, level, run):
         power_run(level, reports / f"{level}_power")
         found, reasons = full_load(reports, level)
         idle, fits = fitting()
-    idle_cells, idle_figures, idle_run = cell_power(idle, idle_path, IDLE_RUN)
+    idle_cells, idle_figures, idle_run = cell_power(idle, idle_path, IDLE_RUN, level)
     if not fits:
         changed = changed_inputs(found[0][1], idle)
         raise CheckError(f"{found[0][0]} and {idle_path} differ in {', '.join(sorted(changed)[:3])}")
@@ -125,7 +129,7 @@ def main():
 
     levels = {}
     failures = []
-    for level in ("corr", "brachium"):
+    for level in [level for pair in GRADES.values() for level in pair]:
         try:
             levels[level] = level_power(args.reports, level, args.run)
         except CheckError as error:
@@ -135,39 +139,43 @@ def main():
         print(f"{level}: full {found['full_path']} (run {found['full_run']}, total {found['full_total']:.4g} mW)")
         print(f"{level}: idle {found['idle_path']} (run {found['idle_run']}, total {found['idle_total']:.4g} mW)")
 
+    # the chip of each grade: its top and the partition copies
     rows = []
-    if "corr" in levels:
-        corr = levels["corr"]
-        rows.append(("corr", "one partition", corr["full"], corr["idle"]))
-    if "brachium" in levels:
-        top = levels["brachium"]
-        rows.append(("brachium", "top cells alone", top["full"], top["idle"]))
-    if len(levels) == 2:
-        rows.append(("chip", f"top and {PARTITION_COPIES} partitions",
-                     top["full"] + PARTITION_COPIES * corr["full"],
-                     top["idle"] + PARTITION_COPIES * corr["idle"]))
+    for grade, (partition, top) in GRADES.items():
+        chip = "chip" if grade == "120" else f"chip-{grade}"
+        if partition in levels:
+            rows.append((partition, "one partition", levels[partition]["full"], levels[partition]["idle"], None))
+        if top in levels:
+            rows.append((top, "top cells alone", levels[top]["full"], levels[top]["idle"], None))
+        if partition in levels and top in levels:
+            rows.append((chip, f"top and {PARTITION_COPIES} partitions",
+                         levels[top]["full"] + PARTITION_COPIES * levels[partition]["full"],
+                         levels[top]["idle"] + PARTITION_COPIES * levels[partition]["idle"], grade))
+        else:
+            failures.append(f"{chip}: a level of the {grade} MHz grade is missing")
 
     print()
-    print(f"{'level':9} {'counted':26} {'full mW':>10} {'idle mW':>10} {'ratio':>7}")
-    chip_ok = False
-    for name, cells, full, idle in rows:
+    print(f"{'level':13} {'counted':26} {'full mW':>10} {'idle mW':>10} {'ratio':>7}")
+    judged = []
+    for name, cells, full, idle, grade in rows:
         if full <= 0:
             failures.append(f"{name}: full-load standard-cell power is {full:.4g} mW")
-            print(f"{name:9} {cells:26} {full:10.4f} {idle:10.4f}     n/a")
+            print(f"{name:13} {cells:26} {full:10.4f} {idle:10.4f}     n/a")
             continue
         ratio = 100.0 * idle / full
         verdict = ""
-        if name == "chip":
-            chip_ok = ratio <= LIMIT_PCT
-            verdict = " PASS" if chip_ok else " FAIL"
-        print(f"{name:9} {cells:26} {full:10.4f} {idle:10.4f} {ratio:6.1f}%{verdict}")
+        if grade:
+            judged.append(ratio <= LIMIT_PCT)
+            verdict = " PASS" if judged[-1] else " FAIL"
+        print(f"{name:13} {cells:26} {full:10.4f} {idle:10.4f} {ratio:6.1f}%{verdict}")
 
     for failure in failures:
         print(f"could not measure {failure}")
-    if not chip_ok or failures:
-        print(f"idle power FAIL: the chip's standard cells at idle must take at most {LIMIT_PCT:g}% of full load")
+    if len(judged) != len(GRADES) or not all(judged) or failures:
+        print(f"idle power FAIL: the chip's standard cells at idle must take at most {LIMIT_PCT:g}% of full load "
+              f"at every grade")
         return 1
-    print(f"idle power PASS: at most {LIMIT_PCT:g}% of full load")
+    print(f"idle power PASS: at most {LIMIT_PCT:g}% of full load at {' and '.join(GRADES)} MHz")
     return 0
 
 

@@ -58,22 +58,35 @@ check-xprop-selftest: $(CHECK_CELLS)
 	@grep -q '^  res_valid samples [0-9]* unknown 0 PASS$$' $(XPROP_SELFTEST)/check.log
 	@echo "check-xprop-selftest: the unknown in_ready failed"
 
-# standard-cell power at idle against full load, from the sign-off power runs
+# standard-cell power at idle against full load at each grade, from the
+# sign-off power runs
 check-idle-power:
 	@mkdir -p $(CHECKS)
 	python3 scripts/idle_power.py --reports $(BUILD)/signoff 2>&1 | tee $(CHECKS)/idle_power.log
 
 # the idle runs, and full-load runs where no whole run has power; one at a
-# time, and never beside another sign-off run
+# time, after the levels' own runs, and never beside another sign-off run of
+# this folder
 idle-power-runs:
 	@mkdir -p $(CHECKS)
 	python3 scripts/idle_power.py --reports $(BUILD)/signoff --run 2>&1 | tee $(CHECKS)/idle_power.log
 
-# a pair of reports with idle at 20% of full load
+# reports with idle at 20% of full load at 120 MHz and 10% at 140 MHz, then
+# the same with the 140 MHz partition's idle run at the 120 MHz period
+IDLE_SELFTEST = $(CHECKS)/idle_power_selftest
+
 check-idle-power-selftest:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/idle_power.py --reports tests/cases/idle_power > $(CHECKS)/idle_power_selftest.log 2>&1; \
 		test $$? -eq 1 || { cat $(CHECKS)/idle_power_selftest.log; echo "the check passed a 20% ratio"; exit 1; }
 	@cat $(CHECKS)/idle_power_selftest.log
 	@grep -q '^chip .* 20\.0% *FAIL$$' $(CHECKS)/idle_power_selftest.log
-	@echo "check-idle-power-selftest: the 20% ratio failed"
+	@grep -q '^chip-140 .* 10\.0% *PASS$$' $(CHECKS)/idle_power_selftest.log
+	@rm -rf $(IDLE_SELFTEST) && mkdir -p $(IDLE_SELFTEST)
+	@cp -r tests/cases/idle_power/*/ $(IDLE_SELFTEST)/
+	@cp tests/cases/idle_power/corr-140_idle_slow.json $(IDLE_SELFTEST)/corr-140_idle/report.json
+	@python3 scripts/idle_power.py --reports $(IDLE_SELFTEST) > $(IDLE_SELFTEST)/check.log 2>&1; \
+		test $$? -eq 1 || { cat $(IDLE_SELFTEST)/check.log; echo "the check passed an idle run at the other grade's period"; exit 1; }
+	@grep '^could not measure' $(IDLE_SELFTEST)/check.log
+	@grep -q "^could not measure corr-140: .* ran core_clk at 8.333 ns, not the grade's 7.143 ns" $(IDLE_SELFTEST)/check.log
+	@echo "check-idle-power-selftest: the 20% ratio and the idle run at the wrong period failed"
