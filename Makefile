@@ -148,6 +148,7 @@ signoff:
 	-$(MAKE) gds-brachium
 	-signoff run signoff/brachium.toml --out $(BUILD)/signoff/brachium $(SIGNOFF_FLAGS)
 	-$(MAKE) idle-power-runs
+	-$(MAKE) ir-case-runs
 	-$(MAKE) -k checks
 	-$(MAKE) handoff && echo "PASS handoff" >> $(BUILD)/checks/status.txt \
 		|| echo "FAIL handoff" >> $(BUILD)/checks/status.txt

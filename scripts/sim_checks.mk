@@ -4,7 +4,7 @@ CHECK_CELLS = $(CHECKS)/cells/sg13g2_cells.v
 CELL_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 .PHONY: check-scan-shift check-scan-shift-selftest check-xprop check-xprop-selftest
-.PHONY: check-idle-power check-idle-power-selftest idle-power-runs
+.PHONY: check-idle-power check-idle-power-selftest idle-power-runs ir-case-runs
 
 # functional cell models from Liberty; the clock gates are written by hand
 $(CHECK_CELLS): $(CELL_LIBERTY)
@@ -70,6 +70,17 @@ check-idle-power:
 idle-power-runs:
 	@mkdir -p $(CHECKS)
 	python3 scripts/idle_power.py --reports $(BUILD)/signoff --run 2>&1 | tee $(CHECKS)/idle_power.log
+
+# power and IR drop of every level in at-speed MBIST and in calibration, after
+# the levels' own runs; the two grades run side by side, each level's cases
+# one at a time and the partition's ahead of the top's
+IR_CASE_JOBS = 2
+IR_CASE_CORES = 2
+
+ir-case-runs: $(CHECK_CELLS)
+	@mkdir -p $(CHECKS)
+	python3 scripts/ir_cases.py --simulator "$(SIM4)" --cells $(CHECK_CELLS) --reports $(BUILD)/signoff \
+		--jobs $(IR_CASE_JOBS) --cores $(IR_CASE_CORES) 2>&1 | tee $(CHECKS)/ir_cases.log
 
 # reports with idle at 20% of full load at 120 MHz and 10% at 140 MHz, then
 # the same with the 140 MHz partition's idle run at the 120 MHz period
