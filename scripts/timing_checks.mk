@@ -101,23 +101,44 @@ check-flat-timing-selftest: $(estimated_spefs)
 	@! grep -q 'could not run' $(CHECKS)/selftest/flat_timing.log
 	@echo "check-flat-timing-selftest: the bad case failed, as it must"
 
-# static IR drop of each level against its share, and their sum
-IR_REPORTS = $(BUILD)/signoff/corr/report.json $(BUILD)/signoff/brachium/report.json
+# static IR drop of each level at both grades, in the workload and in the
+# cases that ir-case-runs makes, against its share, and the levels' sum
+IR_LEVELS = corr brachium corr-140 brachium-140
+IR_CASES = mbist calib
+IR_RUNS = $(foreach level,$(IR_LEVELS),$(level) $(addprefix $(level)_,$(IR_CASES)))
+IR_REPORTS = $(foreach run,$(IR_RUNS),$(run)=$(BUILD)/signoff/$(run)/report.json)
 
 check-ir-split:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/ir_split.py $(IR_REPORTS) | tee $(CHECKS)/ir_split.rpt
 
+# each bad case swaps one report of a passing set
+IR_CASE_FILES = tests/cases/ir_split
+IR_GOOD = $(foreach run,$(IR_RUNS),$(run)=$(IR_CASE_FILES)/$(run).json)
+ir_swap = $(filter-out $(1)=%,$(IR_GOOD)) $(1)=$(2)
+
 check-ir-split-selftest:
 	@mkdir -p $(CHECKS)/selftest
-	@python3 scripts/ir_split.py tests/cases/ir_split/partition_over.json tests/cases/ir_split/top.json \
+	@python3 scripts/ir_split.py $(IR_GOOD) > $(CHECKS)/selftest/ir_good.log 2>&1 \
+		|| { cat $(CHECKS)/selftest/ir_good.log; echo "the IR split failed the passing set"; exit 1; }
+	@python3 scripts/ir_split.py $(call ir_swap,corr,$(IR_CASE_FILES)/partition_over.json) \
 		> $(CHECKS)/selftest/ir_over.log 2>&1; \
 		test $$? -eq 1 || { echo "the IR split passed a partition over its share"; exit 1; }
-	@cat $(CHECKS)/selftest/ir_over.log
-	@grep -q '^FAIL corr .*2.00% against 1.5%' $(CHECKS)/selftest/ir_over.log
-	@python3 scripts/ir_split.py tests/cases/ir_split/no_figure.json tests/cases/ir_split/top.json \
+	@grep '^FAIL' $(CHECKS)/selftest/ir_over.log
+	@grep -q '^FAIL corr  *VDD 2.000% against 1.5%' $(CHECKS)/selftest/ir_over.log
+	@python3 scripts/ir_split.py $(call ir_swap,corr,$(IR_CASE_FILES)/no_figure.json) \
 		> $(CHECKS)/selftest/ir_unread.log 2>&1; \
 		test $$? -eq 1 || { echo "the IR split passed a report without its figure"; exit 1; }
-	@cat $(CHECKS)/selftest/ir_unread.log
-	@grep -q '^FAIL corr .*no static IR drop' $(CHECKS)/selftest/ir_unread.log
-	@echo "check-ir-split-selftest: both bad cases failed, as they must"
+	@grep '^FAIL' $(CHECKS)/selftest/ir_unread.log
+	@grep -q '^FAIL corr  *could not run: .*no static IR drop of VDD' $(CHECKS)/selftest/ir_unread.log
+	@python3 scripts/ir_split.py $(call ir_swap,corr-140_mbist,$(IR_CASE_FILES)/missing.json) \
+		> $(CHECKS)/selftest/ir_missing.log 2>&1; \
+		test $$? -eq 1 || { echo "the IR split passed a missing case report"; exit 1; }
+	@grep '^FAIL' $(CHECKS)/selftest/ir_missing.log
+	@grep -q '^FAIL corr-140_mbist  *could not run: .*No such file' $(CHECKS)/selftest/ir_missing.log
+	@python3 scripts/ir_split.py $(call ir_swap,brachium-140_calib,$(IR_CASE_FILES)/brachium-140_calib_slow.json) \
+		> $(CHECKS)/selftest/ir_slow.log 2>&1; \
+		test $$? -eq 1 || { echo "the IR split passed a case run at the other grade's period"; exit 1; }
+	@grep '^FAIL' $(CHECKS)/selftest/ir_slow.log
+	@grep -q "^FAIL brachium-140_calib  *could not run: .*at 8.333 ns, not the grade's 7.143 ns" $(CHECKS)/selftest/ir_slow.log
+	@echo "check-ir-split-selftest: the passing set passed and the four bad cases failed, as they must"
