@@ -38,6 +38,15 @@ release run from a fresh clone of 7ba609b gave::
         check-ir-split, check-scan-shift, check-xprop, check-idle-power,
         check-gds-tree, antenna-strict, handoff
 
+Release 1.3 predates the limits of the 140 MHz grade
+(``signoff/corr-140.limits.toml`` and ``signoff/brachium-140.limits.toml``),
+which the specification locks with release 1.4. Against that lock, the
+``lock`` check of a checkout of 7ba609b fails with both files missing, so
+its CI and its ``make signoff`` fail on that item alone. No configuration of
+release 1.3 includes them, so copying the two files from release 1.4 into
+the checkout's ``signoff/`` restores the lock, and ``lock`` then passes at
+both levels. Nothing else of the release depends on them.
+
 Its record is ``runs/019-release-1.3.rst``, with the figures of the release
 run. Its final layouts are byte for byte those of the record run at commit
 49cba7e (``runs/018``), whose figures are ``runs/signoff.csv``.
