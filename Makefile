@@ -131,6 +131,11 @@ ci-flow: $(CORR)/global_report.txt $(CORR)/global_equiv.txt
 clean::
 	rm -rf $(CORR) $(TOP) $(BUILD)/corr_lanes2 $(BUILD)/corr_lanes3 $(BUILD)/lanes.rpt
 
+# speed grades, each signed off on the same layout; the 120 MHz runs keep the
+# level's own name, the others add the grade (corr-140)
+GRADES = 120 140
+signoff_run = $(if $(filter-out 120,$(2)),$(1)-$(2),$(1))
+
 # both levels from their sources to GDS, the sign-off command on each, then
 # the project's own checks; every step runs, and the target fails if any did
 OWN_CHECKS = check-floorplan check-macro-paths check-insertion check-flat-timing \

@@ -12,27 +12,16 @@ if {[info exists ::env(CHECK_CORNER)]} {
 }
 set instances {u_corr0 u_corr1 u_corr2 u_corr3}
 
-# budgets
-set outside_budget 5.0
-set inside_budget 3.33
-# in shift the inputs take 26 ns outside, since the top spends half the scan
-# period before its own ports; the outputs keep half the period inside
-if {$mode eq "shift"} {
-  set outside_budget 26.0
-  set inside_budget 20.0
-}
+# a macro read's wire and skew; the setup uncertainty, which the timer counts
+# into its clock skew, comes off before the comparison
 set read_budget 0.75
-# the read budget is what remains after the setup uncertainty, which the timer
-# counts into its clock skew
-set setup_uncertainty 0.25
-# partition outputs change no earlier than this after the mean clock
-set output_hold_budget 0.05
 
 # kit views
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 source flow/common/liberty.tcl
 
+set scene "$step $mode $corner"
 set failures 0
 proc result {status item text} {
   puts [format "%s %-24s %s" $status $item $text]
@@ -42,7 +31,7 @@ proc result {status item text} {
 }
 
 proc finish {} {
-  puts "flat_timing $::step $::mode $::corner: [expr {$::failures == 0 ? "all checks passed" : "$::failures check(s) failed"}]"
+  puts "flat_timing $::scene: [expr {$::failures == 0 ? "all checks passed" : "$::failures check(s) failed"}]"
   exit [expr {$::failures == 0 ? 0 : 1}]
 }
 
@@ -100,8 +89,15 @@ if {$step eq "parasitics"} {
   finish
 }
 
-# flat design: the top's netlist with the partition's behind every instance
+# flat design at one speed grade: the top's netlist with the partition's
+# behind every instance, and the grade's constraints and partition budgets
 attempt inputs {
+  if {![info exists ::env(CHECK_GRADE)] || $::env(CHECK_GRADE) eq ""} {
+    error "CHECK_GRADE names no speed grade"
+  }
+  set ::GRADE $::env(CHECK_GRADE)
+  set scene "$::GRADE MHz $mode $corner"
+  source constraints/grades.tcl
   set top_netlist [input_file CHECK_TOP_NETLIST]
   set corr_netlist [input_file CHECK_CORR_NETLIST]
   set top_spef [input_file CHECK_TOP_SPEF]
@@ -111,7 +107,17 @@ attempt inputs {
     lappend sdc_files [input_file CHECK_EXTRA_SDC]
   }
 }
-puts "inputs: $top_netlist $corr_netlist, parasitics $top_spef and $corr_spef (-path [join $instances {, }]), constraints [join $sdc_files {, }]"
+# the top's inputs spend half the scan period before its own ports, so in
+# shift the partition's inputs get more outside than half the period
+if {$mode eq "shift"} {
+  set outside_budget $partition_shift_input
+  set inside_budget $scan_half
+} else {
+  set outside_budget $partition_outside
+  set inside_budget [expr {$core_period - $partition_outside}]
+}
+set output_hold_budget [expr {-$partition_output_hold}]
+puts "inputs: $grade MHz (core_clk $core_period ns), $mode at $corner: $top_netlist $corr_netlist, parasitics $top_spef and $corr_spef (-path [join $instances {, }]), constraints [join $sdc_files {, }]"
 
 attempt design {
   read_corner_liberty
@@ -225,6 +231,7 @@ proc add_end {kind end} {
   }
   if {$slack < 0} {
     dict set ::total $kind [expr {[total_of $kind] + $slack}]
+    dict incr ::failing $kind
   }
 }
 
@@ -232,6 +239,7 @@ set count [dict create]
 set worst [dict create]
 set worst_pin [dict create]
 set total [dict create]
+set failing [dict create]
 set setup_ends [dict create]
 attempt paths {
   foreach side {max min} {
@@ -263,8 +271,9 @@ foreach kind $kinds {
   }
   set wns [dict get $worst $kind]
   set tns [total_of $kind]
+  set failed [expr {[dict exists $failing $kind] ? "[dict get $failing $kind] of " : ""}]
   result [expr {$wns >= 0 ? "PASS" : "FAIL"}] $kind \
-    "WNS [ns $wns] ns, TNS [ns $tns] ns, [dict get $count $kind] endpoints, worst at [dict get $worst_pin $kind]"
+    "WNS [ns $wns] ns, TNS [ns $tns] ns, $failed[dict get $count $kind] endpoints, worst at [dict get $worst_pin $kind]"
 }
 
 # macro read data into its capture register
@@ -439,10 +448,10 @@ foreach instance $instances {
     if {$corner ne "fast" && $position ne ""} {
       set offset [expr {$position - $mean}]
       if {$direction eq "input"} {
-        append text ", reaches the pin [ns $offset] ns after the mean clock, against $outside_budget outside"
+        append text ", reaches the pin [ns $offset] ns after the mean clock, against [ns $outside_budget] outside"
         set over [expr {$offset > $outside_budget}]
       } else {
-        append text ", leaves the pin [ns $offset] ns after the mean clock, against $inside_budget inside"
+        append text ", leaves the pin [ns $offset] ns after the mean clock, against [ns $inside_budget] inside"
         set over [expr {$offset > $inside_budget}]
       }
       if {$over && $status eq "PASS"} {
@@ -451,13 +460,13 @@ foreach instance $instances {
       }
     }
     # the output hold budget promises the top that an output changes no
-    # earlier than 0.05 ns after the mean clock; where the top's paths
+    # earlier than that after the mean clock; where the top's paths
     # allow changes only later than that, they rely on more than the
     # budget, and an output that changes earlier breaks it
     if {$corner eq "fast" && $direction eq "output" && $first ne "" && $need ne ""} {
       set first_offset [expr {$first - $mean}]
       set need_offset [expr {$need - $mean}]
-      append text ", changes the pin [ns $first_offset] ns after the mean clock at the earliest; the top's paths allow changes from [ns $need_offset] ns, and the budget promises no change before $output_hold_budget"
+      append text ", changes the pin [ns $first_offset] ns after the mean clock at the earliest; the top's paths allow changes from [ns $need_offset] ns, and the budget promises no change before [ns $output_hold_budget]"
       if {$first_offset < $output_hold_budget} {
         set status FAIL
         append text " (earlier than the budget)"
@@ -488,9 +497,9 @@ if {[info exists ::env(CHECK_PATHS)]} {
 
 # full reports for the hand-off, one file a kind
 proc report_file {name} {
-  set file [file join $::env(CHECK_REPORTS) ${::mode}_${::corner}_$name.rpt]
+  set file [file join $::env(CHECK_REPORTS) brachium_${::grade}_${::mode}_${::corner}_$name.rpt]
   set channel [open $file w]
-  puts $channel "$::mode at $::corner: $::top_netlist with $::corr_netlist, parasitics $::top_spef and $::corr_spef"
+  puts $channel "$::mode at $::corner, $::grade MHz (core_clk $::core_period ns): $::top_netlist with $::corr_netlist, parasitics $::top_spef and $::corr_spef"
   close $channel
   return $file
 }

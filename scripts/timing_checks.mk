@@ -6,18 +6,23 @@ CHECK_JOBS = 4
 .PHONY: check-insertion check-flat-timing check-ir-split
 .PHONY: check-insertion-selftest check-flat-timing-selftest check-ir-split-selftest
 
-# A level's layout is its sign-off run once that has written its report and
-# netlist. Before that it is the latest stage of the flow, whose wires are
-# estimated from placement.
+# A level's layout at a grade is that grade's sign-off run once it has
+# written its report and netlist. Before that it is the latest stage of the
+# flow, whose wires are estimated from placement. A grade left out means
+# 120 MHz.
 signed_off = $(and $(wildcard $(BUILD)/signoff/$(1)/report.json),$(wildcard $(BUILD)/signoff/$(1)/layout/final.v))
 flow_layout = $(firstword $(foreach stage,final route cts place,$(wildcard $(BUILD)/$(1)/$(stage).def)))
-layout_netlist = $(if $(call signed_off,$(1)),$(BUILD)/signoff/$(1)/layout/final.v,$(patsubst %.def,%.v,$(call flow_layout,$(1))))
-layout_spef = $(if $(call signed_off,$(1)),$(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2)*.spef)),$(CHECKS)/parasitics/$(1).spef)
-estimated_spefs = $(foreach level,corr brachium,$(if $(call signed_off,$(level)),,$(CHECKS)/parasitics/$(level).spef))
+grade_run = $(call signoff_run,$(1),$(or $(2),120))
 
-# $(call layout_inputs,CORNER)
-layout_inputs = CHECK_CORR_NETLIST=$(call layout_netlist,corr) CHECK_TOP_NETLIST=$(call layout_netlist,brachium) \
-	CHECK_CORR_SPEF=$(call layout_spef,corr,$(1)) CHECK_TOP_SPEF=$(call layout_spef,brachium,$(1)) \
+# $(call layout_netlist,LEVEL,GRADE), $(call layout_spef,LEVEL,CORNER,GRADE)
+layout_netlist = $(if $(call signed_off,$(call grade_run,$(1),$(2))),$(BUILD)/signoff/$(call grade_run,$(1),$(2))/layout/final.v,$(patsubst %.def,%.v,$(call flow_layout,$(1))))
+layout_spef = $(if $(call signed_off,$(call grade_run,$(1),$(3))),$(firstword $(wildcard $(BUILD)/signoff/$(call grade_run,$(1),$(3))/parasitics/$(2)*.spef)),$(CHECKS)/parasitics/$(1).spef)
+estimated_spefs = $(sort $(foreach level,corr brachium,$(foreach grade,$(GRADES),\
+	$(if $(call signed_off,$(call grade_run,$(level),$(grade))),,$(CHECKS)/parasitics/$(level).spef))))
+
+# $(call layout_inputs,CORNER,GRADE)
+layout_inputs = CHECK_CORR_NETLIST=$(call layout_netlist,corr,$(2)) CHECK_TOP_NETLIST=$(call layout_netlist,brachium,$(2)) \
+	CHECK_CORR_SPEF=$(call layout_spef,corr,$(1),$(2)) CHECK_TOP_SPEF=$(call layout_spef,brachium,$(1),$(2)) \
 	CHECK_CORR_LIB=$(CORR)/corr_$(1).lib
 
 # The flow's files are never prerequisites here, so that a check can't start
@@ -60,10 +65,10 @@ check-insertion-selftest: $(estimated_spefs)
 	@! grep -q 'could not run' $(CHECKS)/selftest/insertion_file.log $(CHECKS)/selftest/insertion_sdc.log
 	@echo "check-insertion-selftest: both bad cases failed, as they must"
 
-# flat timing of every mode at the slow and the fast corner
+# flat timing of every mode at the slow and the fast corner, at every grade
 FLAT_MODES = func mbist shift
 FLAT_CORNERS = slow fast
-FLAT_SCENES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+FLAT_SCENES = $(foreach grade,$(GRADES),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(grade)_$(mode)_$(corner))))
 
 FLAT_LOGS = $(foreach scene,$(FLAT_SCENES),$(CHECKS)/flat_timing/$(scene).log)
 
@@ -71,13 +76,15 @@ FLAT_LOGS = $(foreach scene,$(FLAT_SCENES),$(CHECKS)/flat_timing/$(scene).log)
 FLAT_REPORTS = $(BUILD)/handoff/timing
 
 # each scene keeps its log whatever its verdict, which the summary reads
-scene_mode = $(word 1,$(subst _, ,$(1)))
-scene_corner = $(word 2,$(subst _, ,$(1)))
+scene_grade = $(word 1,$(subst _, ,$(1)))
+scene_mode = $(word 2,$(subst _, ,$(1)))
+scene_corner = $(word 3,$(subst _, ,$(1)))
 
 $(CHECKS)/flat_timing/%.log: FORCE
 	@mkdir -p $(@D)
-	@rm -f $(FLAT_REPORTS)/$*_*.rpt
-	@CHECK_MODE=$(call scene_mode,$*) CHECK_CORNER=$(call scene_corner,$*) $(call layout_inputs,$(call scene_corner,$*)) \
+	@rm -f $(FLAT_REPORTS)/brachium_$*_*.rpt
+	@CHECK_GRADE=$(call scene_grade,$*) CHECK_MODE=$(call scene_mode,$*) CHECK_CORNER=$(call scene_corner,$*) \
+		$(call layout_inputs,$(call scene_corner,$*),$(call scene_grade,$*)) \
 		CHECK_PATHS=$(@D)/$*_paths.rpt CHECK_REPORTS=$(FLAT_REPORTS) $(CHECK_STA) scripts/flat_timing.tcl > $@ 2>&1 || true
 
 check-flat-timing: $(estimated_spefs)
@@ -85,21 +92,36 @@ check-flat-timing: $(estimated_spefs)
 	@for scene in $(FLAT_SCENES); do \
 		grep -E '^(inputs|PASS|FAIL|NOTE|flat_timing)' $(CHECKS)/flat_timing/$$scene.log \
 			|| echo "FAIL $$scene: no result in $(CHECKS)/flat_timing/$$scene.log"; \
-	done | tee $(CHECKS)/flat_timing.rpt
+	done > $(CHECKS)/flat_timing.rpt.new
+	@for grade in $(GRADES); do \
+		echo "scenes at $$grade MHz: $$(grep -c "^flat_timing $$grade MHz .*: all checks passed" $(CHECKS)/flat_timing.rpt.new)" \
+			"of $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS))) passed"; \
+	done >> $(CHECKS)/flat_timing.rpt.new
+	@mv $(CHECKS)/flat_timing.rpt.new $(CHECKS)/flat_timing.rpt
+	@cat $(CHECKS)/flat_timing.rpt
 	@test $$(grep -c '^flat_timing .*: all checks passed' $(CHECKS)/flat_timing.rpt) -eq $(words $(FLAT_SCENES))
 
 # A 4.5 ns setup uncertainty on the core clock leaves no path its time, so
-# flat timing must fail in func at the slow corner.
+# flat timing must fail in func at the slow corner, at the grade that the
+# layout meets. A session without a grade, or with one that the grade table
+# lacks, must fail before it times anything.
 check-flat-timing-selftest: $(estimated_spefs)
 	@mkdir -p $(CHECKS)/selftest
-	@CHECK_MODE=func CHECK_CORNER=slow CHECK_EXTRA_SDC=tests/cases/flat_timing/tight_clock.sdc $(call layout_inputs,slow) \
-		$(CHECK_STA) scripts/flat_timing.tcl > $(CHECKS)/selftest/flat_timing.log 2>&1; \
+	@CHECK_GRADE=120 CHECK_MODE=func CHECK_CORNER=slow CHECK_EXTRA_SDC=tests/cases/flat_timing/tight_clock.sdc \
+		$(call layout_inputs,slow,120) $(CHECK_STA) scripts/flat_timing.tcl > $(CHECKS)/selftest/flat_timing.log 2>&1; \
 		test $$? -eq 1 || { echo "flat timing passed a clock that no path meets"; exit 1; }
 	@grep -E '^(inputs|PASS|FAIL|NOTE)' $(CHECKS)/selftest/flat_timing.log | grep -v '^PASS port'
 	@grep -q '^FAIL setup .*WNS -' $(CHECKS)/selftest/flat_timing.log
 	@grep -q '^FAIL port .*setup slack -' $(CHECKS)/selftest/flat_timing.log
 	@! grep -q 'could not run' $(CHECKS)/selftest/flat_timing.log
-	@echo "check-flat-timing-selftest: the bad case failed, as it must"
+	@for grade in "" 150; do \
+		CHECK_GRADE=$$grade CHECK_MODE=func CHECK_CORNER=slow $(call layout_inputs,slow,120) \
+			$(CHECK_STA) scripts/flat_timing.tcl > $(CHECKS)/selftest/flat_timing_grade$$grade.log 2>&1; \
+		test $$? -eq 1 || { echo "flat timing ran with the grade '$$grade'"; exit 1; }; \
+		grep '^FAIL' $(CHECKS)/selftest/flat_timing_grade$$grade.log; \
+		grep -q '^FAIL inputs .*could not run: .*grade' $(CHECKS)/selftest/flat_timing_grade$$grade.log || exit 1; \
+	done
+	@echo "check-flat-timing-selftest: the bad cases failed, as they must"
 
 # static IR drop of each level at both grades, in the workload and in the
 # cases that ir-case-runs makes, against its share, and the levels' sum
