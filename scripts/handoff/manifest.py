@@ -2,9 +2,11 @@
 import argparse
 import fnmatch
 import hashlib
+import json
 import os
 import re
 import subprocess
+import sys
 
 # what made each file and from what, first match wins
 ORIGINS = [
@@ -17,8 +19,8 @@ ORIGINS = [
     ("netlist/brachium_flat.v", "handoff", "netlist/corr.v then netlist/brachium.v, module corr defined once"),
     ("netlist/*.v", "handoff (scripts/handoff/netlist.tcl)", "build/LEVEL/final.odb, written without fill cells"),
     ("spef/*.spef", "signoff", "build/signoff/LEVEL/parasitics/CORNER.spef, sign-off's extraction, copied unchanged"),
-    ("sdc/*.sdc", "handoff (scripts/handoff/sdc.tcl)", "constraints/LEVEL/MODE.sdc with its sourced files inlined and the port budgets counted from the registers that sign-off resolved at the SDC_CORNER corner (build/signoff/LEVEL/timing/MODE/, effective.sdc), each within 0.010 ns of the mean clock arrival in a session of that corner on the handed-off parasitics"),
-    ("timing/*.rpt", "check-flat-timing", "scripts/flat_timing.tcl on sign-off's netlists and parasitics"),
+    ("sdc/*.sdc", "handoff (scripts/handoff/sdc.tcl)", "constraints/LEVEL/MODE.sdc at GRADE MHz with its sourced files and the grade's figures inlined and the port budgets counted from the registers that sign-off resolved at the SDC_CORNER corner (build/signoff/RUN/timing/MODE/, effective.sdc), each within 0.010 ns of the mean clock arrival in a session of that corner on the handed-off parasitics"),
+    ("timing/*.rpt", "check-flat-timing", "scripts/flat_timing.tcl at GRADE MHz on the netlists and parasitics of sign-off runs RUN"),
     ("bist_map.tsv", "bist-map (scripts/bist_map.py)", "build/corr/ and build/brachium/ final.v and final.def"),
     ("scan_map.tsv", "scan-map (scripts/scan_map.py)", "build/corr/scan_map.tsv and build/brachium/scan_map.tsv, checked against the routed netlists"),
 ]
@@ -37,14 +39,21 @@ def git(*words):
     return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
 
 
-def origin(relative):
+def origin(relative, runs):
     for pattern, made_by, source in ORIGINS:
         if fnmatch.fnmatch(relative, pattern):
             name = os.path.splitext(os.path.basename(relative))[0]
             level, _, rest = name.partition("_")
-            if relative.startswith("sdc/"):
-                rest, _, sdc_corner = rest.partition("_")
-                source = source.replace("SDC_CORNER", sdc_corner)
+            # sdc/LEVEL_GRADE_MODE_CORNER.sdc, timing/brachium_GRADE_MODE_CORNER_KIND.rpt
+            if relative.startswith(("sdc/", "timing/")):
+                grade, mode, corner = rest.split("_")[:3]
+                grade_runs = runs.get(grade, {})
+                if relative.startswith("sdc/"):
+                    run = grade_runs.get(level, "unknown")
+                else:
+                    run = ", ".join(f"build/signoff/{run}" for run in grade_runs.values()) or "unknown"
+                source = source.replace("SDC_CORNER", corner).replace("GRADE", grade).replace("RUN", run)
+                rest = mode
             source = source.replace("LEVEL", level).replace("MODE", rest)
             source = source.replace("CORNER.spef", SIGNOFF_RC.get(rest, rest) + ".spef").replace("CORNER", rest)
             return made_by, source
@@ -74,6 +83,49 @@ def stage_state(build, inputs):
     return f"{inputs}: inputs changed since the stage ran ({', '.join(changed) or 'unreadable'})"
 
 
+# the runs of every grade extract the same layout, so the hand-off carries
+# one SPEF a level and corner; the files may differ only in their date line
+def same_extraction(first, second):
+    def lines(path):
+        with open(path) as handle:
+            return [line for line in handle if not line.startswith("*DATE")]
+    return lines(first) == lines(second)
+
+
+def run_state(build, run):
+    report = os.path.join(build, "signoff", run, "report.json")
+    if not os.path.exists(report):
+        return f"build/signoff/{run} (no report)"
+    with open(report) as handle:
+        data = json.load(handle)
+    period = data.get("figures", {}).get("period_ns", "unknown")
+    return f"build/signoff/{run} ({data.get('verdict', 'no verdict')}, period {period} ns)"
+
+
+def extraction_lines(build, runs):
+    lines = []
+    unequal = []
+    base_grade = next(iter(runs))
+    for grade, grade_runs in runs.items():
+        if grade == base_grade:
+            continue
+        for level, run in grade_runs.items():
+            base_run = runs[base_grade][level]
+            for corner, rc_name in SIGNOFF_RC.items():
+                base = os.path.join(build, "signoff", base_run, "parasitics", rc_name + ".spef")
+                other = os.path.join(build, "signoff", run, "parasitics", rc_name + ".spef")
+                if not (os.path.exists(base) and os.path.exists(other)):
+                    state = "missing"
+                elif same_extraction(base, other):
+                    state = "equal but for the date line"
+                else:
+                    state = "different"
+                if state != "equal but for the date line":
+                    unequal.append(f"{run} {corner}")
+                lines.append(f"# spef\t{level} {corner}: build/signoff/{run} against build/signoff/{base_run}, {state}")
+    return lines, unequal
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True)
@@ -81,7 +133,14 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--flat-summary", required=True)
     parser.add_argument("--gds-check", default="")
+    parser.add_argument("--runs", nargs="+", required=True, metavar="GRADE:LEVEL:RUN",
+                        help="the sign-off run of each level at each grade, the first grade's parasitics handed off")
     args = parser.parse_args()
+
+    runs = {}
+    for word in args.runs:
+        grade, level, run = word.split(":")
+        runs.setdefault(grade, {})[level] = run
 
     commit = git("rev-parse", "HEAD")
     changed = [line.split()[-1] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
@@ -96,12 +155,23 @@ def main():
     ]
     for inputs in ["corr/final.inputs", "corr/views_final.inputs", "brachium/final.inputs"]:
         lines.append(f"# database\t{stage_state(args.build, inputs)}")
+    for grade, grade_runs in runs.items():
+        copies = len([name for name in os.listdir(os.path.join(args.handoff, "sdc")) if f"_{grade}_" in name])
+        reports = len([name for name in os.listdir(os.path.join(args.handoff, "timing"))
+                       if name.startswith(f"brachium_{grade}_")])
+        lines.append(f"# grade\t{grade} MHz: " + ", ".join(run_state(args.build, run) for run in grade_runs.values())
+                     + f"; {copies} sdc copies, {reports} flat timing reports")
+    spef_lines, unequal = extraction_lines(args.build, runs)
     lines += [
         "# spef\tsign-off's extraction of each level's final layout (one RC model, capacitance scaled per corner),"
-        " copied; read the partition's with read_spef -path u_corr0 to u_corr3",
-        "# sdc\tresolved copies, one for each mode and corner (LEVEL_MODE_CORNER.sdc): sourced files inlined, each"
-        " at_mean_arrival call replaced by the reference register that sign-off resolved at that corner; clocks must"
-        " be propagated; each copy read back to the same worst slacks",
+        f" copied from the {next(iter(runs))} MHz runs and serving every grade; read the partition's with"
+        " read_spef -path u_corr0 to u_corr3",
+    ] + spef_lines + [
+        "# sdc\tresolved copies, one for each grade, mode and corner (LEVEL_GRADE_MODE_CORNER.sdc): sourced files"
+        " inlined, the grade's figures set in place of the grade table, each at_mean_arrival call replaced by the"
+        " reference register that the grade's sign-off run resolved at that corner; clocks must be propagated; each"
+        " copy read back to the same worst slacks",
+        "# timing\tflat timing reports, one set for each grade, mode and corner (brachium_GRADE_MODE_CORNER_KIND.rpt)",
         "# liberty\tone corner a session, from func constraints without driving cells; see each file's comment",
     ]
     for name in sorted(os.listdir(args.work)):
@@ -118,12 +188,14 @@ def main():
             relative = os.path.relpath(path, args.handoff)
             if relative == "MANIFEST.tsv":
                 continue
-            made_by, source = origin(relative)
+            made_by, source = origin(relative, runs)
             lines.append("\t".join([relative, str(os.path.getsize(path)), digest(path), made_by, source,
                                     estimate(path, relative)]))
 
     with open(os.path.join(args.handoff, "MANIFEST.tsv"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    if unequal:
+        sys.exit("manifest: the handed-off SPEF does not serve " + ", ".join(unequal))
 
 
 if __name__ == "__main__":

@@ -1,4 +1,5 @@
 set level $::env(SDC_LEVEL)
+set grade $::env(SDC_GRADE)
 set mode $::env(SDC_MODE)
 set corner $::env(SDC_CORNER)
 set step $::env(SDC_STEP)
@@ -31,17 +32,23 @@ proc slack_figures {} {
 }
 
 proc fail {text} {
-  puts "FAIL sdc $::level $::mode $::corner: $text"
+  puts "FAIL sdc $::level $::grade $::mode $::corner: $text"
   exit 1
 }
 
-# a resolved copy reads back to the slacks it was resolved at
+# A resolved copy stands alone and reads back to the slacks it was resolved
+# at. The session names no grade, so a copy that still relied on the grade
+# table would be read at 120 MHz or fail.
 if {$step eq "verify"} {
+  unset -nocomplain ::env(GRADE)
   set input [open $out_file]
-  set found [regexp -line {^# slacks (\S+) (\S+)$} [read $input] -> setup hold]
+  set text [read $input]
   close $input
-  if {!$found} {
+  if {![regexp -line {^# slacks (\S+) (\S+)$} $text -> setup hold]} {
     fail "$out_file has no slacks line"
+  }
+  if {[regexp -line {^\s*source\s.*$} $text sourced]} {
+    fail "$out_file still sources a file: $sourced"
   }
   read_sdc $out_file
   set_propagated_clock [all_clocks]
@@ -49,7 +56,7 @@ if {$step eq "verify"} {
   if {$measured ne [list $setup $hold]} {
     fail "slacks $measured read back, $setup $hold when resolved"
   }
-  puts "PASS sdc $level $mode $corner: $out_file reads back to setup and hold slacks $measured ns"
+  puts "PASS sdc $level $grade $mode $corner: $out_file reads back to setup and hold slacks $measured ns"
   exit 0
 }
 
@@ -117,11 +124,29 @@ proc at_mean_arrival {clock} {
   return $words
 }
 set notes [dict create]
+set ::GRADE $grade
 read_sdc constraints/$level/$mode.sdc
 set_propagated_clock [all_clocks]
 if {[dict size $answers] == 0} {
   fail "no clock was resolved"
 }
+
+# the grade table's figures at this grade, written once in place of the
+# first line that sources the table
+proc grade_lines {} {
+  set table [interp create]
+  $table eval [list set ::GRADE $::grade]
+  set before [$table eval {info globals}]
+  $table eval {source constraints/grades.tcl}
+  set lines [list "# speed grade $::grade MHz, from constraints/grades.tcl"]
+  foreach name [lsort [$table eval {info globals}]] {
+    if {$name in $before || $name eq "grade_table"} continue
+    lappend lines [list set $name [$table eval [list set ::$name]]]
+  }
+  interp delete $table
+  return $lines
+}
+set grade_written 0
 
 proc resolved_lines {file} {
   set input [open $file]
@@ -130,6 +155,13 @@ proc resolved_lines {file} {
   set result {}
   foreach line $lines {
     if {[regexp {^\s*source\s+constraints/mean_arrival\.tcl\s*$} $line]} continue
+    if {[regexp {^\s*source\s+constraints/grades\.tcl\s*$} $line]} {
+      if {!$::grade_written} {
+        lappend result {*}[grade_lines]
+        set ::grade_written 1
+      }
+      continue
+    }
     if {[regexp {^\s*source\s+(\S+\.sdc)\s*$} $line -> sourced]} {
       lappend result {*}[resolved_lines $sourced]
       continue
@@ -148,11 +180,11 @@ proc resolved_lines {file} {
 
 set lines [resolved_lines constraints/$level/$mode.sdc]
 set output [open $out_file w]
-puts $output "# $level $mode at the $corner corner, the port budgets counted from the registers that sign-off resolved there"
+puts $output "# $level $mode at $grade MHz and the $corner corner, the port budgets counted from the registers that sign-off resolved there"
 puts $output "# slacks [slack_figures]"
 puts $output [join $lines \n]
 close $output
 dict for {clock note} $notes {
-  puts "resolved $level $mode $corner $note"
+  puts "resolved $level $grade $mode $corner $note"
 }
-puts "PASS sdc $level $mode $corner: $out_file"
+puts "PASS sdc $level $grade $mode $corner: $out_file"
