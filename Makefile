@@ -135,9 +135,12 @@ clean::
 # level's own name, the others add the grade (corr-140)
 GRADES = 120 140
 signoff_run = $(if $(filter-out 120,$(2)),$(1)-$(2),$(1))
+SIGNOFF_LEVELS = $(foreach level,corr brachium,$(foreach grade,$(GRADES),$(call signoff_run,$(level),$(grade))))
 
-# both levels from their sources to GDS, the sign-off command on each, then
-# the project's own checks; every step runs, and the target fails if any did
+# both levels from their sources to GDS, the sign-off command on each at
+# every grade, then the project's own checks; every step runs, and the target
+# fails if any did. A check whose figures differ by grade runs every grade
+# itself (check-flat-timing), so each name appears once here.
 OWN_CHECKS = check-floorplan check-macro-paths check-insertion check-flat-timing \
 	check-ir-split check-scan-shift check-xprop check-idle-power check-gds-tree \
 	antenna-strict
@@ -146,18 +149,32 @@ OWN_CHECKS = check-floorplan check-macro-paths check-insertion check-flat-timing
 # runs/signoff.csv; --record renews that file in a run of its own
 SIGNOFF_FLAGS =
 
+# The hand-off selftest prints the FAIL lines of its bad case, so its output
+# goes to stderr and only its verdict to the status.
 .PHONY: signoff checks
 signoff:
 	-$(MAKE) gds-corr views-corr-final
-	-signoff run signoff/corr.toml --out $(BUILD)/signoff/corr $(SIGNOFF_FLAGS)
+	-$(MAKE) -k -j$(SIGNOFF_JOBS) $(foreach grade,$(GRADES),signoff-$(call signoff_run,corr,$(grade)))
 	-$(MAKE) gds-brachium
-	-signoff run signoff/brachium.toml --out $(BUILD)/signoff/brachium $(SIGNOFF_FLAGS)
+	-$(MAKE) -k -j$(SIGNOFF_JOBS) $(foreach grade,$(GRADES),signoff-$(call signoff_run,brachium,$(grade)))
 	-$(MAKE) idle-power-runs
 	-$(MAKE) ir-case-runs
 	-$(MAKE) -k checks
 	-$(MAKE) handoff && echo "PASS handoff" >> $(BUILD)/checks/status.txt \
 		|| echo "FAIL handoff" >> $(BUILD)/checks/status.txt
-	python3 scripts/signoff_status.py $(BUILD)
+	-for grade in $(GRADES); do \
+		$(MAKE) handoff-sdc-selftest-$$grade >&2 && echo "PASS handoff-sdc-selftest-$$grade" \
+			|| echo "FAIL handoff-sdc-selftest-$$grade"; \
+	done >> $(BUILD)/checks/status.txt
+	python3 scripts/signoff_status.py $(BUILD) $(SIGNOFF_LEVELS)
+
+# one sign-off run, the grades of a level side by side; runs that record
+# all write runs/signoff.csv, so they go one at a time
+SIGNOFF_JOBS = $(if $(filter --record,$(SIGNOFF_FLAGS)),1,$(words $(GRADES)))
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* $(SIGNOFF_FLAGS)
 
 checks:
 	@mkdir -p $(BUILD)/checks

@@ -1,4 +1,4 @@
-"""Closes make signoff: passes only when every level's sign-off run says
+"""Closes make signoff: passes only when every named sign-off run says
 SIGNOFF PASS and every project check passed."""
 
 import json
@@ -6,10 +6,22 @@ import pathlib
 import sys
 
 build = pathlib.Path(sys.argv[1])
+levels = sys.argv[2:]
 misses = []
-for level in ("corr", "brachium"):
+if not levels:
+    misses.append("levels (none named)")
+for level in levels:
     report = build / "signoff" / level / "report.json"
-    verdict = json.loads(report.read_text())["verdict"] if report.exists() else "missing"
+    if report.exists():
+        data = json.loads(report.read_text())
+        verdict = data.get("verdict", "no verdict")
+        # a run limited to some checks can't sign a level off
+        if data.get("name") != level:
+            verdict = f"{verdict}, but the report is of {data.get('name')}"
+        elif data.get("not_run"):
+            verdict = f"{verdict}, but {len(data['not_run'])} checks not run"
+    else:
+        verdict = "missing"
     print(f"{level}: {verdict}")
     if verdict != "PASS":
         misses.append(level)
