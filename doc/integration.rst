@@ -11,6 +11,14 @@ at the ports and registers is given in the interface specification
 (``doc/interface.rst``), and the floorplan, clocks and budgets in the design
 plan (``doc/spec.rst``).
 
+One layout is signed off at two speed grades, 120 MHz and 140 MHz on
+``core_clk``. The grades differ only in the core clock period and in what
+follows from it, which is the partition's port split and the bound on the
+core reset and on the paths between the clock domains. The constraints take
+the grade from ``constraints/grades.tcl``, and the hand-off holds
+constraints and timing reports for each grade beside one set of layout
+views.
+
 Instantiation
 -------------
 
@@ -123,7 +131,7 @@ Clocks
      - Modes
    * - ``core_clk``
      - west, Metal3
-     - 120 MHz (8.333 ns)
+     - 120 MHz (8.333 ns) or 140 MHz (7.143 ns), by speed grade
      - the channelizer's clock
      - ``func``, ``mbist``
    * - ``fab_clk``
@@ -178,7 +186,8 @@ together. They differ in how they are released.
      - Effect alone
    * - ``core_rst_n``
      - asynchronous, through a synchronizer in the core domain, bounded
-       by 8.333 ns to that synchronizer with no hold check
+       by the core period (8.333 or 7.143 ns) to that synchronizer with no
+       hold check
      - the datapath, sequencer and MBIST state are cleared and the core
        returns to correction mode, memories are kept, and ``in_ready``
        rises 2 to 20 core cycles after release
@@ -211,7 +220,11 @@ The chip must meet the external delays below, measured from the mean clock
 arrival at the block's sinks. Every input is driven as by ``sg13g2_buf_4``
 and every output loaded with 10 fF. Hold is checked with a minimum external
 delay of 0 ns on every port. The sign-off limits hold the ``in_*``,
-``res_*`` and ``ahb_*`` budgets in ``func`` and ``mbist``.
+``res_*`` and ``ahb_*`` budgets in ``func`` and ``mbist``. These budgets are
+the same at both speed grades, because they cover the neighbours' clock to
+output, setup and wires, which do not scale with the period. Only
+``core_rst_n`` and the paths between ``core_clk`` and ``fab_clk`` follow
+the grade, bounded by its core period with no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +277,7 @@ delay of 0 ns on every port. The sign-off limits hold the ``in_*``,
    * - ``core_rst_n``
      - in
      - asynchronous
-     - at most 8.333 to its synchronizer
+     - at most the core period (8.333 or 7.143) to its synchronizer
      - 20.0
 
 Partition budgets
@@ -272,20 +285,40 @@ Partition budgets
 
 Every partition input is registered at once inside ``corr`` and every output
 comes straight from a register, so each port path crosses the boundary once.
-The partition's constraints give every data port an external delay of 5.0 ns
-in ``func`` and ``mbist``, measured from the mean ``core_clk`` arrival at the
-partition's sinks. The partition therefore keeps 8.333 - 5.0 = 3.33 ns
-inside, and the top has 5.0 ns for its register and the crossing of the
-spine. In ``shift`` the inputs have 26 ns outside and 14 ns inside, and the
-outputs half of the 40 ns scan period on each side. In every mode an
-output changes no earlier than 0.05 ns after the partition's mean clock at
-any corner, which the partition's constraints set as a minimum output
-delay of -0.05 ns. This output hold budget is the share of the hold margin
-at each partition output that the partition keeps, and the top's own paths
-must meet hold with outputs that change that early. The clock
-pin has an insertion budget in place of a delay. The top's tree reaches the
-partition pin within 2.3 ns and the partition's tree reaches its latest sink
-within 2.2 ns, 2.42 ns and 2.31 ns with the 5% late derate.
+The partition's constraints give every data port an external delay in
+``func`` and ``mbist``, measured from the mean ``core_clk`` arrival at the
+partition's sinks. The top takes that delay for its register and the
+crossing of the spine, and the partition keeps the rest of the core period.
+The 140 MHz grade keeps the 120 MHz split of 60% outside, rounded to
+4.29 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Core period (ns)
+     - Outside (ns)
+     - Inside (ns)
+   * - 120 MHz
+     - 8.333
+     - 5.0
+     - 3.33
+   * - 140 MHz
+     - 7.143
+     - 4.29
+     - 2.85
+
+In ``shift`` the inputs have 26 ns outside and 14 ns inside, and the
+outputs half of the 40 ns scan period on each side, at both grades. In
+every mode an output changes no earlier than 0.05 ns after the partition's
+mean clock at any corner, which the partition's constraints set as a
+minimum output delay of -0.05 ns. This output hold budget is the share of
+the hold margin at each partition output that the partition keeps, and the
+top's own paths must meet hold with outputs that change that early. The
+clock pin has an insertion budget in place of a delay. The top's tree
+reaches the partition pin within 2.3 ns and the partition's tree reaches
+its latest sink within 2.2 ns, 2.42 ns and 2.31 ns with the 5% late
+derate.
 
 The budgets of every partition data port, as the partition's constraints
 set them (``constraints/corr/core_ports.sdc`` and ``shift.sdc``) and the
@@ -296,23 +329,29 @@ arrival (``scan_clk`` in ``shift``):
    :header-rows: 1
 
    * - Budget
-     - ``func``, ``mbist``
+     - ``func``, ``mbist`` at 120 MHz
+     - ``func``, ``mbist`` at 140 MHz
      - ``shift``
    * - input delay, max (outside)
      - 5.0
+     - 4.29
      - 26.0
    * - input delay, min (hold)
      - 0.0
      - 0.0
+     - 0.0
    * - output delay, max (outside)
      - 5.0
+     - 4.29
      - 20.0
    * - output delay, min (output hold budget: no change before +0.05)
      - -0.05
      - -0.05
+     - -0.05
 
-The figures below come from ``make check-flat-timing`` at commit 3dfbf91 on
-the layouts of the release run (commit 20c428f). It links the top's and the
+The figures below are of the 120 MHz grade. They come from ``make
+check-flat-timing`` at commit 3dfbf91 on the layouts of the release run
+(commit 20c428f). It links the top's and the
 partition's sign-off netlists and parasitics (``build/signoff/brachium``,
 ``build/signoff/corr``). An arrival is the
 latest time at which a signal reaches an input pin, or leaves an output pin,
@@ -528,6 +567,45 @@ spine, ``core_rst_n`` through the test-mode bypass of its synchronizer and the
 reset distribution. The partition's ``shift`` inputs were therefore given
 26 ns outside and 14 ns inside (commit b69d0fb); the partition meets that
 with 11.8 ns of setup slack, and its outputs keep half the period.
+
+Release 1.3's layout was closed at 120 MHz and does not meet the 140 MHz
+grade. ``make check-flat-timing`` at commit 2769074 timed it at both grades,
+on the 120 MHz sign-off runs of release 1.3 and on ``--only timing`` runs of
+``corr-140`` and ``brachium-140`` on the same layout. The 120 MHz figures
+equal those of release 1.3's record run. At 140 MHz ``func`` and ``mbist``
+fail at the slow corner, and the other scenes pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (worst of the scene)
+     - 120 MHz (ns)
+     - 140 MHz (ns)
+   * - setup, ``func`` and ``mbist`` at slow
+     - +0.843
+     - -0.347, 305 endpoints failing, inside the partitions'
+       multipliers (``u_corr0/g_lane[1].u_cmac_lane.real_real[27]``)
+   * - clock gate enable setup, ``func`` and ``mbist`` at slow
+     - +1.175
+     - -0.015 (``u_clk_ctrl.g_group[0].u_gate.u_cell``)
+   * - recovery, ``func`` and ``mbist`` at slow
+     - +1.447
+     - +0.257
+   * - setup, ``func`` and ``mbist`` at fast
+     - +3.017
+     - +1.827
+   * - hold, ``func`` and ``mbist`` at slow and fast
+     - +0.239, +0.090
+     - +0.239, +0.090
+   * - setup and hold, ``shift`` at slow and fast
+     - +15.675, +0.057
+     - +15.675, +0.057
+
+Every partition port meets setup and hold flat at 140 MHz. ``scan_in``
+reaches the partition pins 4.564 to 4.976 ns after the mean clock in
+``func`` and ``mbist``, over the 4.29 ns outside budget of that grade, and
+flat timing reports it as a NOTE because the path still meets setup by
+0.637 ns or more.
 
 MBIST
 -----
@@ -776,19 +854,45 @@ and scan maps to the same folder. The hand-off target clears the folder
 first, so the maps are made after it. The block's sign-off state is given
 in the README.
 
-The constraints come as one copy for each level, mode and corner
-(``sdc/LEVEL_MODE_CORNER.sdc``, slow and fast). Each is the level's own
-constraint file with its sourced files inlined, and with every port budget
-counted from the register that sign-off counted it from at that corner, as
-its effective constraints name it. The register nearest the mean clock
-arrival differs between corners, so a single copy for both corners would
-shift the budgets of one of them. Load each copy with the SPEF of its corner
-(``spef/LEVEL_CORNER.spef``) and propagated clocks. ``make handoff`` checks
-that each named register lies within 0.010 ns of the mean clock arrival in a
-session of that corner alone, and that each copy reads back to the worst
-slacks it was written with; ``make handoff-sdc-selftest`` shows the first
-check failing on registers 0.05 ns and more from the mean. The worst slacks
-are in the second line of each copy.
+Both speed grades are signed off on one layout, so the GDS, LEF, Liberty,
+netlists and SPEF come once. The SPEF is the extraction of the 120 MHz
+sign-off runs, and the manifest records for each level and corner that the
+140 MHz runs extracted the same parasitics. The constraints and the flat
+timing reports come for each grade and are named by it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Name
+     - Example
+   * - constraints
+     - ``sdc/LEVEL_GRADE_MODE_CORNER.sdc``
+     - ``sdc/corr_140_func_slow.sdc``
+   * - flat timing reports
+     - ``timing/brachium_GRADE_MODE_CORNER_KIND.rpt``
+     - ``timing/brachium_140_func_slow_setup.rpt``
+
+Each constraint copy is the level's own constraint file at its grade, with
+its sourced files inlined and the grade's figures (``core_period``,
+``partition_outside`` and the rest) set at its head in place of the grade
+table, so it reads the same in any session. Every port budget is counted
+from the register that the grade's sign-off run counted it from at that
+corner, as its effective constraints name it. The register nearest the
+mean clock arrival differs between corners, so a single copy for both
+corners would shift the budgets of one of them. Load each copy with the
+SPEF of its corner (``spef/LEVEL_CORNER.spef``) and propagated clocks.
+``make handoff`` checks that each named register lies within 0.010 ns of
+the mean clock arrival in a session of that corner alone, and that each
+copy reads back to the worst slacks it was written with, in a session that
+names no grade. ``make handoff-sdc-selftest`` shows the first check failing
+at each grade on a planted register outside that tolerance, and ``make
+signoff`` runs it after the hand-off. The worst slacks are in the second
+line of each copy.
+
+When flat timing fails at a grade, ``make handoff`` still writes its
+reports and the manifest, which lists the verdict of every scene, and then
+fails.
 
 Known limits
 ------------
