@@ -26,8 +26,8 @@ sdc = ["constraints/corr/shift.sdc"]
 vars = { GRADE = "140" }
 
 # partition port budgets at 140 MHz: the top keeps 4.29 ns of each port
-# path and the partition 2.86 ns, from the mean clock arrival, the split of
-# 120 MHz
+# path and the partition the rest, 2.85 ns, from the mean clock arrival, the
+# split of 120 MHz
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
