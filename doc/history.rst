@@ -7,6 +7,22 @@ bars, runs every own check and builds the hand-off. A release is named by
 its commit. The table of releases and the state of the current one are in the
 README, and the record of every run in ``runs/``.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 3839045. It adds the 140 MHz speed grade, signed off
+from the same layout as the 120 MHz grade (levels ``corr-140`` and
+``brachium-140``), and keeps the RTL, bench and reference model of release
+1.3. Every constraint takes its period and budgets from
+``constraints/grades.tcl``, and synthesis and every layout stage work
+against the faster grade's constraints. That alone closed the grade
+(``runs/020`` and ``runs/021``): the partition went from -0.347 to
++0.360 ns at 140 MHz and the top from -0.074 to +0.117 ns, for 1.9% more
+partition cell area. Static IR is checked at both grades in at-speed MBIST
+and in a calibration pass with its dump as well as at the workload, and
+the hand-off carries constraints and flat timing reports for each grade.
+The release run is ``runs/022``.
+
 Release 1.3
 -----------
 

@@ -280,3 +280,16 @@ corner. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 300,929 and 164,797
+   * - ``022-release-1.4``
+     - e690f64 (record), 3839045 (release)
+     - all four, flat at both grades
+     - record with the DRC deck's extra rules, then release: SIGNOFF PASS at
+       ``corr``, ``corr-140``, ``brachium`` and ``brachium-140``, every own
+       check, the hand-off and its selftest at each grade; final DEFs equal
+     - 120 MHz: partition +1.002, top +1.307, flat +1.332; 140 MHz:
+       partition +0.360, top +0.117, flat +0.142
+     - 0
+     - partition +0.064, top +0.052 (shift), flat +0.048 (shift)
+     - 0
+     - 0
+     - 300,929 and 164,797
