@@ -4,6 +4,7 @@
     "rtl/common/sram_1p_512x64.v",
     "rtl/common/sram_1p_512x32.v",
     "rtl/common/sram_2p_512x32.v",
+    "rtl/common/clock_gate.v",
     "rtl/corr/corr.v",
     "rtl/corr/acc_out.v",
     "rtl/corr/bin_capture.v",

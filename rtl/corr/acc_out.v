@@ -3,6 +3,8 @@ module acc_out #(
 ) (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                test_mode,
+    input  wire                reset_open,
     input  wire                stage3_valid,
     input  wire [1:0]          stage3_mode,
     input  wire [2:0]          stage3_step,
@@ -10,6 +12,9 @@ module acc_out #(
     input  wire [30*LANES-1:0] product_imag,
     input  wire [95:0]         hold_sample,
     input  wire [7:0]          hold_index,
+    output reg                 stage4_valid,
+    output reg                 stage4_calibrate,
+    output reg  [2:0]          stage4_step,
     output reg                 out_valid,
     output reg  [7:0]          out_bin,
     output reg  [127:0]        out_data
@@ -48,12 +53,9 @@ module acc_out #(
   endfunction
 
   // word tags
-  reg       stage4_valid;
   reg       stage5_valid;
   reg       stage6_valid;
-  reg       stage4_calibrate;
   reg       stage5_calibrate;
-  reg [2:0] stage4_step;
   reg [2:0] stage5_step;
   reg [2:0] stage6_step;
 
@@ -178,8 +180,17 @@ module acc_out #(
     end
   endgenerate
 
-  // output register
-  always @(posedge clk or negedge rst_n) begin
+  // output register, clocked for a result and the edge that clears it
+  wire output_clk;
+
+  clock_gate u_output_gate (
+      .clk        (clk),
+      .enable     (finish | out_valid | reset_open),
+      .test_enable(test_mode),
+      .gated_clk  (output_clk)
+  );
+
+  always @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_bin <= 8'd0;

@@ -3,6 +3,8 @@ module bin_capture #(
 ) (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                test_mode,
+    input  wire                reset_open,
     input  wire                bin_valid,
     input  wire [7:0]          bin_index,
     input  wire [1:0]          bin_mode,
@@ -58,15 +60,21 @@ module bin_capture #(
     port_sample <= bin_sample;
   end
 
-  // bin hold
+  // bin hold, clocked once a bin
+  wire      hold_clk;
   reg [1:0] hold_mode;
 
-  always @(posedge clk) begin
-    if (port_valid) begin
-      hold_sample <= port_sample;
-      hold_index <= port_index;
-      hold_mode <= port_mode;
-    end
+  clock_gate u_hold_gate (
+      .clk        (clk),
+      .enable     (port_valid | reset_open),
+      .test_enable(test_mode),
+      .gated_clk  (hold_clk)
+  );
+
+  always @(posedge hold_clk) begin
+    hold_sample <= port_sample;
+    hold_index <= port_index;
+    hold_mode <= port_mode;
   end
 
   // word sequencer
@@ -119,7 +127,7 @@ module bin_capture #(
     stage3_step <= stage2_step;
   end
 
-  // multiplier operands
+  // multiplier operands, clocked for the words that the lane carries
   genvar lane;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_operand
@@ -139,10 +147,19 @@ module bin_capture #(
       wire        rotate = (lane == 1) && (stage2_step < 3'd6);
       wire [31:0] operand = rotate ? {-partner_real, -partner_imag} : {-partner_imag, partner_real};
 
+      wire        carried = (stage2_mode == 2'd0) ? (LANES == 2 || stage2_step < 3'd6) : (lane < 2);
+      wire        operand_clk;
       reg  [23:0] sample_register;
       reg  [31:0] operand_register;
 
-      always @(posedge clk) begin
+      clock_gate u_operand_gate (
+          .clk        (clk),
+          .enable     ((stage2_valid & carried) | reset_open),
+          .test_enable(test_mode),
+          .gated_clk  (operand_clk)
+      );
+
+      always @(posedge operand_clk) begin
         sample_register <= hold_sample[24*sample_index +: 24];
         operand_register <= operand;
       end

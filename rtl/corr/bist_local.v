@@ -3,6 +3,8 @@ module bist_local #(
 ) (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                test_mode,
+    input  wire                reset_open,
     input  wire                bist_en,
     input  wire                bist_valid,
     input  wire                bist_write,
@@ -28,6 +30,7 @@ module bist_local #(
     output wire                cov1_bist_read,
     output wire [8:0]          cov1_bist_addr,
     output wire                cov1_bist_data,
+    output wire [LANES:0]      bist_check,
     output reg  [LANES:0]      bist_fail
 );
 
@@ -63,15 +66,30 @@ module bist_local #(
     port_data <= bist_data;
   end
 
+  // everything behind the port registers is clocked from a command until
+  // its results are held
+  wire             command_clk;
+  reg [MACROS-1:0] stage_en;
+  reg [MACROS-1:0] stage_write;
+  reg [MACROS-1:0] stage_read;
+  reg [MACROS-1:0] check_access;
+  reg [MACROS-1:0] check_compare;
+  wire             command_busy = port_en | port_valid | port_clear | (|stage_en) | (|matrix_bist_men) | (|stage_write)
+                                  | (|stage_read) | (|check_access) | (|check_compare);
+
+  clock_gate u_command_gate (
+      .clk        (clk),
+      .enable     (command_busy | reset_open),
+      .test_enable(test_mode),
+      .gated_clk  (command_clk)
+  );
+
   // stage beside each macro
   // synthesis must keep the copies apart, each is placed at its own macro
-  reg [MACROS-1:0]   stage_en;
-  reg [MACROS-1:0]   stage_write;
-  reg [MACROS-1:0]   stage_read;
   reg [MACROS-1:0]   stage_data;
   reg [9*MACROS-1:0] stage_addr;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_en <= {MACROS{1'b0}};
       matrix_bist_men <= {MATRIX_MACROS{1'b0}};
@@ -85,7 +103,7 @@ module bist_local #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge command_clk) begin
     stage_data <= {MACROS{port_data}};
     stage_addr <= {MACROS{port_addr}};
   end
@@ -109,12 +127,10 @@ module bist_local #(
   assign cov1_bist_data = stage_data[COV1];
 
   // expected value follows the read to the capture register
-  reg [MACROS-1:0] check_access;
-  reg [MACROS-1:0] check_compare;
   reg [MACROS-1:0] expected_access;
   reg [MACROS-1:0] expected_compare;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_access <= {MACROS{1'b0}};
       check_compare <= {MACROS{1'b0}};
@@ -124,7 +140,7 @@ module bist_local #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge command_clk) begin
     expected_access <= stage_data;
     expected_compare <= expected_access;
   end
@@ -144,7 +160,10 @@ module bist_local #(
   assign mismatch[COV0] = check_compare[COV0] && (cov0_capture != {32{expected_compare[COV0]}});
   assign mismatch[COV1] = check_compare[COV1] && (cov1_capture != {32{expected_compare[COV1]}});
 
-  always @(posedge clk or negedge rst_n) begin
+  // the capture rows open on the edge after each BIST read
+  assign bist_check = check_access;
+
+  always @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= {MACROS{1'b0}};
     end else begin

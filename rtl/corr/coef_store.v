@@ -4,6 +4,7 @@ module coef_store #(
     input  wire                clk,
     input  wire                rst_n,
     input  wire                test_mode,
+    input  wire                reset_open,
     input  wire                issue_read,
     input  wire [5:0]          issue_slot,
     input  wire [2:0]          issue_step,
@@ -13,13 +14,14 @@ module coef_store #(
     input  wire [31:0]         hst_wdata,
     output reg                 hst_rvalid,
     output reg  [31:0]         hst_rdata,
-    output reg  [32*LANES-1:0] capture,
+    output wire [32*LANES-1:0] capture,
     input  wire [LANES-2:0]    bist_en,
     input  wire [LANES-2:0]    bist_men,
     input  wire [LANES-2:0]    bist_wen,
     input  wire [LANES-2:0]    bist_ren,
     input  wire [9*LANES-10:0] bist_addr,
-    input  wire [LANES-2:0]    bist_data
+    input  wire [LANES-2:0]    bist_data,
+    input  wire [LANES-2:0]    bist_check
 );
 
   localparam WIDTH = 32 * LANES;
@@ -144,12 +146,55 @@ module coef_store #(
     end
   endgenerate
 
-  // read capture beside the macro, no logic after DOUT
-  always @(posedge clk) begin
-    capture <= memory_dout;
+  // read capture beside each macro, no logic after DOUT, clocked after a
+  // lane, host or BIST read
+  reg read_done;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= read_enable;
+    end
   end
 
-  // host read return
+  wire        capture_clk;
+  reg  [63:0] matrix_capture;
+
+  clock_gate u_capture_gate (
+      .clk        (clk),
+      .enable     (read_done | bist_check[0] | reset_open),
+      .test_enable(test_mode),
+      .gated_clk  (capture_clk)
+  );
+
+  always @(posedge capture_clk) begin
+    matrix_capture <= memory_dout[63:0];
+  end
+
+  assign capture[63:0] = matrix_capture;
+
+  generate
+    if (LANES == 3) begin : g_third_capture
+      wire        lane2_capture_clk;
+      reg  [31:0] lane2_capture;
+
+      clock_gate u_capture_gate (
+          .clk        (clk),
+          .enable     (read_done | bist_check[1] | reset_open),
+          .test_enable(test_mode),
+          .gated_clk  (lane2_capture_clk)
+      );
+
+      always @(posedge lane2_capture_clk) begin
+        lane2_capture <= memory_dout[95:64];
+      end
+
+      assign capture[95:64] = lane2_capture;
+    end
+  endgenerate
+
+  // host read return, clocked from a host access until its answer
   reg       read_issued;
   reg       read_captured;
   reg [LANE_BITS-1:0] read_issued_lane;
@@ -165,7 +210,16 @@ module coef_store #(
     end
   endgenerate
 
-  always @(posedge clk or negedge rst_n) begin
+  wire host_clk;
+
+  clock_gate u_host_gate (
+      .clk        (clk),
+      .enable     (host_valid | read_issued | read_captured | hst_rvalid | reset_open),
+      .test_enable(test_mode),
+      .gated_clk  (host_clk)
+  );
+
+  always @(posedge host_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_issued <= 1'b0;
       read_captured <= 1'b0;
@@ -179,7 +233,7 @@ module coef_store #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge host_clk) begin
     read_issued_lane <= host_lane;
     read_captured_lane <= read_issued_lane;
   end

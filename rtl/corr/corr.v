@@ -37,6 +37,21 @@ module corr #(
   // chains are stitched after placement
   assign scan_out = 3'b000;
 
+  // Every group's clock runs while reset is asserted and for the edge after
+  // it, because several valid flags clear by loading from registers that
+  // reset holds.
+  reg reset_done;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_done <= 1'b0;
+    end else begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  wire reset_open = ~reset_done;
+
   // bin capture and word sequencer
   wire                issue_read;
   wire [5:0]          issue_slot;
@@ -55,6 +70,8 @@ module corr #(
   ) u_bin_capture (
       .clk           (core_clk),
       .rst_n         (core_rst_n),
+      .test_mode     (test_mode),
+      .reset_open    (reset_open),
       .bin_valid     (bin_valid),
       .bin_index     (bin_index),
       .bin_mode      (bin_mode),
@@ -73,6 +90,7 @@ module corr #(
   );
 
   // matrix store
+  wire [LANES:0]      bist_check;
   wire [32*LANES-1:0] matrix_capture;
   wire [LANES-2:0]    matrix_bist_en;
   wire [LANES-2:0]    matrix_bist_men;
@@ -87,6 +105,7 @@ module corr #(
       .clk        (core_clk),
       .rst_n      (core_rst_n),
       .test_mode  (test_mode),
+      .reset_open (reset_open),
       .issue_read (issue_read),
       .issue_slot (issue_slot),
       .issue_step (issue_step),
@@ -102,25 +121,39 @@ module corr #(
       .bist_wen   (matrix_bist_wen),
       .bist_ren   (matrix_bist_ren),
       .bist_addr  (matrix_bist_addr),
-      .bist_data  (matrix_bist_data)
+      .bist_data  (matrix_bist_data),
+      .bist_check (bist_check[LANES-2:0])
   );
 
   // multiplier lanes
   wire [30*LANES-1:0] product_real;
   wire [30*LANES-1:0] product_imag;
   wire                calibrate = (stage3_mode != 2'd0);
+  wire                stage4_valid;
+  wire                stage4_calibrate;
+  wire [2:0]          stage4_step;
 
   genvar lane;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-      cmac_lane u_cmac_lane (
-          .clk         (core_clk),
-          .calibrate   (calibrate),
-          .sample      (stage3_sample[24*lane +: 24]),
-          .coefficient (matrix_capture[32*lane +: 32]),
-          .operand     (stage3_operand[32*lane +: 32]),
-          .product_real(product_real[30*lane +: 30]),
-          .product_imag(product_imag[30*lane +: 30])
+      cmac_lane #(
+          .LANES(LANES),
+          .LANE (lane)
+      ) u_cmac_lane (
+          .clk             (core_clk),
+          .test_mode       (test_mode),
+          .reset_open      (reset_open),
+          .stage3_valid    (stage3_valid),
+          .calibrate       (calibrate),
+          .stage3_step     (stage3_step),
+          .stage4_valid    (stage4_valid),
+          .stage4_calibrate(stage4_calibrate),
+          .stage4_step     (stage4_step),
+          .sample          (stage3_sample[24*lane +: 24]),
+          .coefficient     (matrix_capture[32*lane +: 32]),
+          .operand         (stage3_operand[32*lane +: 32]),
+          .product_real    (product_real[30*lane +: 30]),
+          .product_imag    (product_imag[30*lane +: 30])
       );
     end
   endgenerate
@@ -129,18 +162,23 @@ module corr #(
   acc_out #(
       .LANES(LANES)
   ) u_acc_out (
-      .clk         (core_clk),
-      .rst_n       (core_rst_n),
-      .stage3_valid(stage3_valid),
-      .stage3_mode (stage3_mode),
-      .stage3_step (stage3_step),
-      .product_real(product_real),
-      .product_imag(product_imag),
-      .hold_sample (hold_sample),
-      .hold_index  (hold_index),
-      .out_valid   (out_valid),
-      .out_bin     (out_bin),
-      .out_data    (out_data)
+      .clk             (core_clk),
+      .rst_n           (core_rst_n),
+      .test_mode       (test_mode),
+      .reset_open      (reset_open),
+      .stage3_valid    (stage3_valid),
+      .stage3_mode     (stage3_mode),
+      .stage3_step     (stage3_step),
+      .product_real    (product_real),
+      .product_imag    (product_imag),
+      .hold_sample     (hold_sample),
+      .hold_index      (hold_index),
+      .stage4_valid    (stage4_valid),
+      .stage4_calibrate(stage4_calibrate),
+      .stage4_step     (stage4_step),
+      .out_valid       (out_valid),
+      .out_bin         (out_bin),
+      .out_data        (out_data)
   );
 
   // covariance
@@ -161,6 +199,7 @@ module corr #(
       .clk            (core_clk),
       .rst_n          (core_rst_n),
       .test_mode      (test_mode),
+      .reset_open     (reset_open),
       .stage3_valid   (stage3_valid),
       .stage3_mode    (stage3_mode),
       .stage3_slot    (stage3_slot),
@@ -181,7 +220,9 @@ module corr #(
       .cov1_bist_write(cov1_bist_write),
       .cov1_bist_read (cov1_bist_read),
       .cov1_bist_addr (cov1_bist_addr),
-      .cov1_bist_data (cov1_bist_data)
+      .cov1_bist_data (cov1_bist_data),
+      .cov0_bist_check(bist_check[LANES-1]),
+      .cov1_bist_check(bist_check[LANES])
   );
 
   // memory test
@@ -190,6 +231,8 @@ module corr #(
   ) u_bist_local (
       .clk             (core_clk),
       .rst_n           (core_rst_n),
+      .test_mode       (test_mode),
+      .reset_open      (reset_open),
       .bist_en         (bist_en),
       .bist_valid      (bist_valid),
       .bist_write      (bist_write),
@@ -215,6 +258,7 @@ module corr #(
       .cov1_bist_read  (cov1_bist_read),
       .cov1_bist_addr  (cov1_bist_addr),
       .cov1_bist_data  (cov1_bist_data),
+      .bist_check      (bist_check),
       .bist_fail       (bist_fail)
   );
 

@@ -2,6 +2,7 @@ module cov_acc (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        test_mode,
+    input  wire        reset_open,
     input  wire        stage3_valid,
     input  wire [1:0]  stage3_mode,
     input  wire [5:0]  stage3_slot,
@@ -22,7 +23,9 @@ module cov_acc (
     input  wire        cov1_bist_write,
     input  wire        cov1_bist_read,
     input  wire [8:0]  cov1_bist_addr,
-    input  wire        cov1_bist_data
+    input  wire        cov1_bist_data,
+    input  wire        cov0_bist_check,
+    input  wire        cov1_bist_check
 );
 
   localparam [1:0] ACCUMULATE = 2'd1;
@@ -53,37 +56,78 @@ module cov_acc (
   wire       read_enable = stage3_valid && stage3_mode[0];
   wire [8:0] read_addr = {stage3_slot, stage3_step};
 
-  // word tags
+  // pipeline, sums and dump port, clocked through calibration passes and
+  // their drain. A dump word is also a write word, so write_valid keeps the
+  // gate open for it.
+  wire      pipeline_clk;
+  wire      calibration_word = stage3_valid && (stage3_mode != 2'd0);
   reg       stage4_active;
   reg       stage5_active;
   reg [1:0] stage4_mode;
   reg [1:0] stage5_mode;
   reg [8:0] stage4_addr;
   reg [8:0] stage5_addr;
+  reg       write_valid;
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_pipeline_gate (
+      .clk        (clk),
+      .enable     (calibration_word | stage4_active | stage5_active | write_valid | reset_open),
+      .test_enable(test_mode),
+      .gated_clk  (pipeline_clk)
+  );
+
+  always @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage4_active <= 1'b0;
       stage5_active <= 1'b0;
     end else begin
-      stage4_active <= stage3_valid && (stage3_mode != 2'd0);
+      stage4_active <= calibration_word;
       stage5_active <= stage4_active;
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge pipeline_clk) begin
     stage4_mode <= stage3_mode;
     stage5_mode <= stage4_mode;
     stage4_addr <= read_addr;
     stage5_addr <= stage4_addr;
   end
 
-  // read capture beside the macros, no logic after DOUT
+  // read capture beside the macros, no logic after DOUT, clocked after a
+  // port B or BIST read
   wire [31:0] cov0_dout;
   wire [31:0] cov1_dout;
+  wire        cov0_capture_clk;
+  wire        cov1_capture_clk;
+  reg         read_done;
 
-  always @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= read_enable;
+    end
+  end
+
+  clock_gate u_cov0_capture_gate (
+      .clk        (clk),
+      .enable     (read_done | cov0_bist_check | reset_open),
+      .test_enable(test_mode),
+      .gated_clk  (cov0_capture_clk)
+  );
+
+  clock_gate u_cov1_capture_gate (
+      .clk        (clk),
+      .enable     (read_done | cov1_bist_check | reset_open),
+      .test_enable(test_mode),
+      .gated_clk  (cov1_capture_clk)
+  );
+
+  always @(posedge cov0_capture_clk) begin
     cov0_capture <= cov0_dout;
+  end
+
+  always @(posedge cov1_capture_clk) begin
     cov1_capture <= cov1_dout;
   end
 
@@ -91,12 +135,11 @@ module cov_acc (
   wire [31:0] cov0_next = (stage5_mode == ACCUMULATE) ? saturate_add(cov0_capture, cov0_product) : widen(cov0_product);
   wire [31:0] cov1_next = (stage5_mode == ACCUMULATE) ? saturate_add(cov1_capture, cov1_product) : widen(cov1_product);
 
-  reg        write_valid;
   reg [8:0]  write_addr;
   reg [31:0] cov0_sum;
   reg [31:0] cov1_sum;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
@@ -104,7 +147,7 @@ module cov_acc (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge pipeline_clk) begin
     write_addr <= stage5_addr;
     cov0_sum <= cov0_next;
     cov1_sum <= cov1_next;
@@ -113,7 +156,7 @@ module cov_acc (
   // dump port
   wire dump_now = stage5_active && (stage5_mode == DUMP);
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_valid <= 1'b0;
       dump_addr <= 9'd0;
