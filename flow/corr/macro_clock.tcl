@@ -105,10 +105,18 @@ proc clock_path_nets {inst} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        if {$driver eq ""} {
             break
         }
-        set net [[$driver findITerm A] getNet]
+        # a register group's clock gate passes its clock on from CLK
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
     }
     return $nets
 }
