@@ -112,10 +112,26 @@ foreach inst [balance_scan_roots] {
 }
 detailed_placement
 
+# Shift hold between the core and fabric trees waits for the routed
+# rebalance of the scan roots, since the placement estimate moves that gap
+# by up to 0.2 ns and padding it now leaves buffers that the rebalance makes
+# needless.
+set core_registers [all_registers -clock core_clk -cells]
+set fabric_registers [all_registers -clock fab_clk -cells]
+set_mode shift
+set_false_path -hold -from $core_registers -to $fabric_registers
+set_false_path -hold -from $fabric_registers -to $core_registers
+set_mode func
+
 # repairs behind the tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+
+set_mode shift
+unset_path_exceptions -hold -from $core_registers -to $fabric_registers
+unset_path_exceptions -hold -from $fabric_registers -to $core_registers
+set_mode func
 detailed_placement
 check_placement -verbose
 global_connect
