@@ -211,3 +211,4 @@ FORCE:
 -include scripts/gds_checks.mk
 -include scripts/maps.mk
 -include scripts/handoff.mk
+-include scripts/power.mk
