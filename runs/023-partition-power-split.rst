@@ -36,16 +36,16 @@ Power by unit
 Unit figures hold internal, switching and leakage power in mW. The macros
 are included in their unit's figure and also given alone.
 
-=============================  =====  ========  ======  ===========  ======  =====  ======
-Unit                           Cells  Workload  Macros  Calibration  Macros  MBIST  Macros
-=============================  =====  ========  ======  ===========  ======  =====  ======
+=============================  =====  ========  ======  ===========  ======  ======  ======
+Unit                           Cells  Workload  Macros  Calibration  Macros  MBIST   Macros
+=============================  =====  ========  ======  ===========  ======  ======  ======
 ``u_bin_capture``              1181   3.288             2.947                2.126
-``u_coef_store``               717    8.510     7.125   0.970        0.004   13.118 12.242
+``u_coef_store``               717    8.510     7.125   0.970        0.004   13.118  12.242
 ``g_lane[0]``                  3723   3.517             3.198                0.903
 ``g_lane[1]``                  3768   3.187             3.043                0.894
 ``g_lane[2]``                  3722   3.206             3.173                0.900
 ``u_acc_out``                  5090   3.769             3.517                2.144
-``u_cov_acc``                  1587   2.005     0.265   20.875       18.136  6.505  5.278
+``u_cov_acc``                  1587   2.005     0.265   20.875       18.136  6.505   5.278
 ``u_bist_local``               323    0.489             0.483                0.761
 clock tree                     366    3.740             3.694                3.740
 delay stages                   6      0.033             0.033                0.033
@@ -53,8 +53,8 @@ macro chains                   9      0.203             0.200                0.2
 hold buffers                   307    0.051             0.049                0.008
 other repair and port buffers  420    0.083             0.121                0.013
 fill and antenna               53348  0.000             0.000                0.000
-total                          74567  32.080    7.390   42.303       18.140  31.348 17.520
-=============================  =====  ========  ======  ===========  ======  =====  ======
+total                          74567  32.080    7.390   42.303       18.140  31.348  17.520
+=============================  =====  ========  ======  ===========  ======  ======  ======
 
 The partition has no clock gates, so the clock tree row holds the
 ``clkbuf_*`` buffers alone. At 140 MHz the same runs total 37.351 mW
@@ -64,9 +64,9 @@ The partition has no clock gates, so the clock tree row holds the
 Power by class
 --------------
 
-===================  ========  ===========  =====
+===================  ========  ===========  ======
 Class (mW)           Workload  Calibration  MBIST
-===================  ========  ===========  =====
+===================  ========  ===========  ======
 register clock pins  11.281    11.210       9.492
 register outputs     1.365     1.455        0.071
 combinational        8.064     7.567        0.286
@@ -74,7 +74,7 @@ clock tree           3.976     3.927        3.976
 macros               7.389     18.139       17.518
 leakage              0.005     0.005        0.005
 total                32.080    42.303       31.348
-===================  ========  ===========  =====
+===================  ========  ===========  ======
 
 Register clock pins are the flops' whole internal power, so they also hold
 the internal power that depends on the flops' data. That part is seen in
@@ -98,8 +98,8 @@ Unit               Registers
 total              1843
 =================  =========
 
-Power does not follow the register count. ``u_coef_store`` has the fewest
-data registers after BIST but draws 8.51 mW at the workload, 7.13 mW of it
+Power does not follow the register count. ``u_coef_store`` has 179 registers
+but draws 8.51 mW at the workload, 7.13 mW of it
 in the matrix macros, and ``u_cov_acc`` draws 20.9 mW in calibration, 18.1
 mW of it in the covariance macros. Each lane has 172 registers but about 1.9
 mW of combinational power (the multipliers), more than its registers'. Lane
@@ -123,39 +123,40 @@ The windows hold 2,048, 519 and 5,122 partition clock edges. The whole
 workload run gave the partition 11,232 edges in 779.8 us, because the top
 stops the partition clock between bursts.
 
-A group's register power is its flops' internal and switching power at the
-workload. The clock tree's 3.740 mW is shared over the 1,843 registers pro
-rata, which ignores where the tree's buffers sit. The predicted saving is
+A group's power is its flops' internal and switching power at the workload.
+The workload, calibration and MBIST columns give the share of each
+window's partition clock edges at which a register of the group changed.
+The clock tree's 3.740 mW is shared over the 1,843 registers pro rata,
+which ignores where the tree's buffers sit. The predicted saving is
 (register internal power + tree share) x (1 - planned open share).
 
-===================  =========  =========  ==========  ========  ===========  =====  ====  =======
-Group                Registers  Registers  Tree share  Workload  Calibration  MBIST  Open  Saving
-                                (mW)       (mW)        changed   changed      chgd         (mW)
-===================  =========  =========  ==========  ========  ===========  =====  ====  =======
-hold                 106        0.528      0.215       12.5%     12.3%        0.0%   1/8   0.609
-operand 0            56         0.475      0.114       97.5%     96.0%        0.0%   6/8   0.132
-operand 1            56         0.457      0.114       97.3%     95.4%        0.0%   6/8   0.130
-operand 2            56         0.463      0.114       97.2%     96.0%        0.0%   6/8   0.130
-multiply 0           112        0.918      0.227       94.9%     96.1%        0.0%   6/8   0.263
-multiply 1           112        0.817      0.227       72.7%     95.6%        0.0%   6/8   0.245
-multiply 2           112        0.817      0.227       72.7%     96.1%        0.0%   6/8   0.245
-sum 0                60         0.667      0.122       94.9%     96.0%        0.0%   6/8   0.144
-sum 1                60         0.481      0.122       72.7%     95.6%        0.0%   6/8   0.132
-sum 2                60         0.540      0.122       72.7%     96.0%        0.0%   6/8   0.133
-matrix capture       64         0.605      0.130       73.8%     0.0%         0.1%   6/8   0.141
-lane-2 capture       32         0.264      0.065       72.5%     0.0%         0.1%   6/8   0.070 *
-covariance capture   64         0.334      0.130       0.0%      99.2%        0.1%   0     0.464
-covariance pipeline  172        1.122      0.349       100.0%    99.6%        0.0%   0     1.391
-output               137        0.836      0.278       25.0%     25.0%        0.0%   2/8   0.804
-host return          39         0.207      0.079       0.0%      0.0%         0.0%   0     0.286
-BIST                 74         0.396      0.150       0.0%      0.0%         100.0% 0     0.546
-ungated              471        2.721      0.956       100.0%    99.6%        100.0% 1     0
-total                1843       12.646     3.740                                           5.867
-===================  =========  =========  ==========  ========  ===========  =====  ====  =======
+===================  =========  ==========  =========  ============  ===============  =========  ====  ===========
+Group                Registers  Power (mW)  Tree (mW)  Workload (%)  Calibration (%)  MBIST (%)  Open  Saving (mW)
+===================  =========  ==========  =========  ============  ===============  =========  ====  ===========
+hold                 106        0.528       0.215      12.5          12.3             0.0        1/8   0.609
+operand 0            56         0.475       0.114      97.5          96.0             0.0        6/8   0.132
+operand 1            56         0.457       0.114      97.3          95.4             0.0        6/8   0.130
+operand 2            56         0.463       0.114      97.2          96.0             0.0        6/8   0.130
+multiply 0           112        0.918       0.227      94.9          96.1             0.0        6/8   0.263
+multiply 1           112        0.817       0.227      72.7          95.6             0.0        6/8   0.245
+multiply 2           112        0.817       0.227      72.7          96.1             0.0        6/8   0.245
+sum 0                60         0.667       0.122      94.9          96.0             0.0        6/8   0.144
+sum 1                60         0.481       0.122      72.7          95.6             0.0        6/8   0.132
+sum 2                60         0.540       0.122      72.7          96.0             0.0        6/8   0.133
+matrix capture       64         0.605       0.130      73.8          0.0              0.1        6/8   0.141
+lane-2 capture       32         0.264       0.065      72.5          0.0              0.1        6/8   0.070 *
+covariance capture   64         0.334       0.130      0.0           99.2             0.1        0     0.464
+covariance pipeline  172        1.122       0.349      100.0         99.6             0.0        0     1.391
+output               137        0.836       0.278      25.0          25.0             0.0        2/8   0.804
+host return          39         0.207       0.079      0.0           0.0              0.0        0     0.286
+BIST                 74         0.396       0.150      0.0           0.0              100.0      0     0.546
+ungated              471        2.721       0.956      100.0         99.6             100.0      1     0
+total                1843       12.646      3.740                                                      5.867
+===================  =========  ==========  =========  ============  ===============  =========  ====  ===========
 
 Groups marked * are predicted under 0.1 mW. The planned open shares are
 those at the workload. The lane-2 capture was given the matrix capture's
-6/8, since the plan names no share for it.
+6/8, because no open share was set for it.
 
 The predicted savings sum to 5.867 mW, 122% of the target of 4.81 mW (15%
 of 32.08 mW). Two groups do not fit their planned share, and the saving

@@ -293,3 +293,14 @@ corner. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 300,929 and 164,797
+   * - ``023-partition-power-split``
+     - 3839045
+     - ``corr``
+     - release 1.4 partition power by unit, class and candidate clock
+       group; predicted gating saving 5.867 mW against 4.81 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
