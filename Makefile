@@ -142,8 +142,8 @@ SIGNOFF_LEVELS = $(foreach level,corr brachium,$(foreach grade,$(GRADES),$(call 
 # fails if any did. A check whose figures differ by grade runs every grade
 # itself (check-flat-timing), so each name appears once here.
 OWN_CHECKS = check-floorplan check-macro-paths check-insertion check-flat-timing \
-	check-ir-split check-scan-shift check-xprop check-idle-power check-gds-tree \
-	antenna-strict
+	check-ir-split check-scan-shift check-xprop check-clock-groups check-idle-power \
+	check-gds-tree antenna-strict
 
 # SIGNOFF_FLAGS=--release for a release run, which compares its figures with
 # runs/signoff.csv; --record renews that file in a run of its own

@@ -5,6 +5,7 @@ CELL_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 
 .PHONY: check-scan-shift check-scan-shift-selftest check-xprop check-xprop-selftest
 .PHONY: check-idle-power check-idle-power-selftest idle-power-runs ir-case-runs
+.PHONY: check-clock-groups check-clock-groups-selftest
 
 # functional cell models from Liberty; the clock gates are written by hand
 $(CHECK_CELLS): $(CELL_LIBERTY)
@@ -57,6 +58,40 @@ check-xprop-selftest: $(CHECK_CELLS)
 	@grep -q '^  in_ready samples [0-9]* unknown [1-9][0-9]* .*FAIL$$' $(XPROP_SELFTEST)/check.log
 	@grep -q '^  res_valid samples [0-9]* unknown 0 PASS$$' $(XPROP_SELFTEST)/check.log
 	@echo "check-xprop-selftest: the unknown in_ready failed"
+
+# each clock group's gate open exactly in its windows, on both benches
+check-clock-groups: $(CHECK_CELLS)
+	@mkdir -p $(CHECKS)
+	python3 scripts/clock_groups/clock_groups.py --simulator "$(SIM4)" --cells $(CHECK_CELLS) \
+		--out $(CHECKS)/clock_groups --report $(CHECKS)/clock_groups.rpt
+
+# one workload run for each bad case: the output register's window an edge
+# longer, operand lane 0's an edge shorter, and the hold gate's enable held high
+GROUPS_SELFTEST = $(CHECKS)/clock_groups_selftest
+
+check-clock-groups-selftest: $(CHECK_CELLS)
+	@rm -rf $(GROUPS_SELFTEST) && mkdir -p $(GROUPS_SELFTEST)
+	@sed -f tests/cases/clock_groups/hold_enable_high.sed rtl/corr/bin_capture.v > $(GROUPS_SELFTEST)/bin_capture.v
+	@! cmp -s rtl/corr/bin_capture.v $(GROUPS_SELFTEST)/bin_capture.v || { echo "the edit changed nothing"; exit 1; }
+	@for case in widen narrow held; do \
+		case $$case in \
+			widen) more="--plusarg +group_widen=output"; group=output ;; \
+			narrow) more="--plusarg +group_narrow=operand0"; group=operand0 ;; \
+			held) more="--replace rtl/corr/bin_capture.v=$(GROUPS_SELFTEST)/bin_capture.v"; group=hold ;; \
+		esac; \
+		python3 scripts/clock_groups/clock_groups.py --simulator "$(SIM4)" --cells $(CHECK_CELLS) --runs workload \
+			--out $(GROUPS_SELFTEST)/$$case --report $(GROUPS_SELFTEST)/$$case.rpt $$more \
+			> $(GROUPS_SELFTEST)/$$case.log 2>&1; \
+		test $$? -eq 1 || { cat $(GROUPS_SELFTEST)/$$case.log; echo "the check passed the $$case case"; exit 1; }; \
+		grep -E "^  $$group +expected " $(GROUPS_SELFTEST)/$$case.log; \
+		grep -q "^  $$group .* FAIL$$" $(GROUPS_SELFTEST)/$$case.log || { echo "$$group did not fail in the $$case case"; exit 1; }; \
+		grep -q "^GROUP MISMATCH corr0 $$group at " $(GROUPS_SELFTEST)/$$case/workload/sim.log \
+			|| { echo "the probe named no $$group mismatch in the $$case case"; exit 1; }; \
+		test $$(grep -cE "^  [a-z0-9]+ +expected .* PASS$$" $(GROUPS_SELFTEST)/$$case.log) -eq 17 \
+			|| { echo "another group failed in the $$case case"; exit 1; }; \
+		grep -q "^  workload FAIL$$" $(GROUPS_SELFTEST)/$$case.log || { echo "the $$case run did not fail"; exit 1; }; \
+	done
+	@echo "check-clock-groups-selftest: the longer output window, the shorter operand window and the held hold gate failed"
 
 # standard-cell power at idle against full load at each grade, from the
 # sign-off power runs
