@@ -401,6 +401,115 @@ cycle of a dump pass in one partition (top draw, 21,614 samples against the
 plan's 20,480) and matrix reads of words 6 and 7 (partition draw, 8,192
 against 6,144 in the first correction pass).
 
+Partition clock groups
+----------------------
+
+Each partition gates its registers' clocks by group below its ``core_clk``
+input, with 18 instances of ``clock_gate``. ``make check-clock-groups``
+compares every gate's ``gated_clk`` with a window stated apart from the
+enables in the RTL. A probe (``scripts/clock_groups/group_probe.sv``) is
+compiled as a second top beside the bench. It reads each partition's input
+ports and gate outputs by hierarchical name, predicts the open groups at
+every rising edge of the partition's ``core_clk`` and compares them edge by
+edge. Edges are counted on the partition clock, which the top stops between
+bursts, and an edge is open when it also appears on ``gated_clk``. A gate
+must be open exactly at the union of its windows and closed at every other
+edge while ``test_mode`` is low. With ``test_mode`` high every gate must pass
+every edge, and these edges are counted apart. For every bin the probe also
+counts each group's edges inside that bin's window, which must equal the
+window's length (6 for an operand gate in correction). The windows are given
+in edges after the sampling edge: ``E`` for a bin (``bin_valid`` high, with
+``bin_mode`` as its pass type), ``H`` for a host access (``hst_valid`` high, a
+read when ``hst_write`` is low) and ``B`` for the BIST port, where a BIST read
+is ``bist_valid`` high with ``bist_write`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Group
+     - Gate in ``corr``
+     - Open at edges
+   * - bin hold
+     - ``u_bin_capture.u_hold_gate``
+     - ``E+1``
+   * - operand, lane ``l``
+     - ``u_bin_capture.g_operand[l].u_operand_gate``
+     - ``E+2`` to ``E+7`` in correction. In calibration (modes 1 to 3)
+       ``E+2`` to ``E+9`` on lanes 0 and 1, never on lane 2.
+   * - multiply stage, lane ``l``
+     - ``g_lane[l].u_cmac_lane.u_multiply_gate``
+     - the lane's operand window one edge later
+   * - sum stage, lane ``l``
+     - ``g_lane[l].u_cmac_lane.u_sum_gate``
+     - the lane's operand window two edges later
+   * - matrix capture, both macros
+     - ``u_coef_store.u_capture_gate``,
+       ``u_coef_store.g_third_capture.u_capture_gate``
+     - ``E+2`` to ``E+7`` in correction, ``H+2`` after a host read, ``B+3``
+       after a BIST read
+   * - covariance capture
+     - ``u_cov_acc.u_cov0_capture_gate``, ``u_cov_acc.u_cov1_capture_gate``
+     - ``E+4`` to ``E+11`` in modes 1 and 3, ``B+3`` after a BIST read
+   * - covariance pipeline
+     - ``u_cov_acc.u_pipeline_gate``
+     - ``E+3`` to ``E+13`` in modes 1 to 3
+   * - output register
+     - ``u_acc_out.u_output_gate``
+     - ``E+13`` and ``E+14``
+   * - host return
+     - ``u_coef_store.u_host_gate``
+     - ``H+1`` to ``H+4`` after a read, ``H+1`` after a write
+   * - BIST command stage
+     - ``u_bist_local.u_command_gate``
+     - ``B+1`` and ``B+2`` for ``bist_en``, ``B+1`` for ``bist_clear``,
+       ``B+1`` and ``B+2`` for ``bist_valid``, and also ``B+3`` and ``B+4``
+       for a BIST read
+   * - reset
+     - all 18
+     - every edge ``n`` with ``core_rst_n`` low at edge ``n`` or ``n-1``
+
+The check runs ``workload``, ``calib``, ``mbist``, ``core_reset``, ``host``
+and ``test_mode`` of the locked bench and the four runs of the gating bench,
+each with its seed from the bench's list and at 8.333 ns. A run passes when
+the bench passes, the probe prints its verdict and a summary for each of the
+72 gates, and no summary shows an edge outside a window, a missed edge, a
+stray edge on ``gated_clk`` or a bin with the wrong count. Every group must
+also be seen open in its own windows, outside reset and test mode, in at
+least one run. The report goes to ``build/checks/clock_groups.rpt``. The
+selftest repeats ``workload`` with the output register's windows an edge
+longer (``+group_widen=output``), with operand lane 0's an edge shorter
+(``+group_narrow=operand0``) and with a copy of ``rtl/corr/bin_capture.v``
+whose hold gate has its enable tied high. Each case must fail on its own
+group alone.
+
+On the RTL of commit 54e11cb, nine runs pass and ``core_reset`` fails. Every
+mismatch in it is a missed edge after a core reset that arrived inside a
+bin's window. The reset clears the word tags and the sequencer, so the gates
+stay closed for the part of the window after the reset's last open edge,
+while the stated windows do not end at a reset. In ``u_corr0`` a correction
+bin at edge 1990 met a reset sampled low at edges 1993 to 1996, and the
+multiply gates then missed ``E+8``, the sum gates ``E+8`` and ``E+9`` and the
+output gate ``E+13`` and ``E+14``. Thirteen bins over the four partitions were cut short
+like this (five in correction, four in mode 2 and four in mode 3). A copy of
+the probe that drops every window sampled before a reset edge passed
+``core_reset`` and ``workload``. The stated windows were left as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Target
+     - Runs
+     - Result at 54e11cb
+   * - ``check-clock-groups``
+     - six runs of ``brachium_tb``, four of ``brachium_gating_tb``
+     - 9 of 10 pass, ``core_reset`` fails
+   * - ``check-clock-groups-selftest``
+     - ``workload`` with a longer output window, a shorter operand window
+       and a held hold gate
+     - each case fails on its group, the other 17 groups pass
+
 Figures
 -------
 
