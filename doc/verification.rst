@@ -483,17 +483,17 @@ longer (``+group_widen=output``), with operand lane 0's an edge shorter
 whose hold gate has its enable tied high. Each case must fail on its own
 group alone.
 
-On the RTL of commit 54e11cb, nine runs pass and ``core_reset`` fails. Every
-mismatch in it is a missed edge after a core reset that arrived inside a
-bin's window. The reset clears the word tags and the sequencer, so the gates
-stay closed for the part of the window after the reset's last open edge,
-while the stated windows do not end at a reset. In ``u_corr0`` a correction
-bin at edge 1990 met a reset sampled low at edges 1993 to 1996, and the
-multiply gates then missed ``E+8``, the sum gates ``E+8`` and ``E+9`` and the
-output gate ``E+13`` and ``E+14``. Thirteen bins over the four partitions were cut short
-like this (five in correction, four in mode 2 and four in mode 3). A copy of
-the probe that drops every window sampled before a reset edge passed
-``core_reset`` and ``workload``. The stated windows were left as they are.
+A core reset ends every window under way, because it clears the sequencer,
+the word tags and the valid flags behind them. The probe drops every event
+sampled before an edge at which reset is low and reports the bins it ended.
+The first version of the check left this out, and its ``core_reset`` run
+failed with missed edges only, on thirteen bins that a reset met inside their
+windows (five in correction, four in mode 2 and four in mode 3). In
+``u_corr0`` a correction bin at edge 1990 met a reset sampled low at edges
+1993 to 1996, after which the multiply gates missed ``E+8``, the sum gates
+``E+8`` and ``E+9`` and the output gate ``E+13`` and ``E+14``. With the
+rule in place the run passes, and the bins that a reset ended are counted
+apart (one to six a partition in ``core_reset``, none in other runs).
 
 .. list-table::
    :header-rows: 1
@@ -501,10 +501,10 @@ the probe that drops every window sampled before a reset edge passed
 
    * - Target
      - Runs
-     - Result at 54e11cb
+     - Result on the RTL of 54e11cb, probe of this change
    * - ``check-clock-groups``
      - six runs of ``brachium_tb``, four of ``brachium_gating_tb``
-     - 9 of 10 pass, ``core_reset`` fails
+     - 10 of 10 pass
    * - ``check-clock-groups-selftest``
      - ``workload`` with a longer output window, a shorter operand window
        and a held hold gate

@@ -122,6 +122,9 @@ def judge(done, work):
     if missing:
         problems.append(f"no summary for {len(missing)} groups, first {missing[0]}")
     unfinished = dict(re.findall(r"^GROUP (corr\d) unfinished bins (\d+)$", output, re.M))
+    reset_ended = dict(re.findall(r"^GROUP (corr\d) bins ended by a core reset (\d+)$", output, re.M))
+    if sorted(reset_ended) != PARTITIONS:
+        problems.append("the probe did not count the bins that a core reset ended in every partition")
     if sorted(unfinished) != PARTITIONS:
         problems.append("the probe did not count unfinished bins of every partition")
     failed = [key for key, values in summaries.items() if not group_verdict(values)]

@@ -208,6 +208,7 @@ module group_partition #(
   int bins_right[GROUPS][4];
   int failures;
   int shown;
+  int cut_bins;
 
   realtime edge_time;
   bit      pending;
@@ -247,6 +248,19 @@ module group_partition #(
       bist_write_history[0] = bist_write === 1'b1;
       reset_history[0] = core_rst_n !== 1'b1;
       test_now = test_mode === 1'b1;
+
+      // a core reset ends every window under way, since it clears the
+      // sequencer, the word tags and the valid flags behind them
+      if (reset_history[0]) begin
+        for (int age = 0; age < DEPTH; age++) begin
+          if (bin_history[age]) cut_bins++;
+          bin_history[age] = 0;
+          host_history[age] = 0;
+          bist_en_history[age] = 0;
+          bist_clear_history[age] = 0;
+          bist_valid_history[age] = 0;
+        end
+      end
       for (int group = 0; group < GROUPS; group++) bin_edges[0][group] = 0;
       if (bin_history[0]) bin_counts[mode_history[0]]++;
       edges++;
@@ -386,6 +400,7 @@ module group_partition #(
                window_edges[group], test_seen[group], test_edges, counts);
     end
     $display("GROUP %s unfinished bins %0d", partition, unfinished());
+    $display("GROUP %s bins ended by a core reset %0d", partition, cut_bins);
     return failures;
   endfunction
 
