@@ -405,7 +405,7 @@ Partition clock groups
 ----------------------
 
 Each partition gates its registers' clocks by group below its ``core_clk``
-input, with 18 instances of ``clock_gate``. ``make check-clock-groups``
+input, with 17 instances of ``clock_gate``. ``make check-clock-groups``
 compares every gate's ``gated_clk`` with a window stated apart from the
 enables in the RTL. A probe (``scripts/clock_groups/group_probe.sv``) is
 compiled as a second top beside the bench. It reads each partition's input
@@ -444,8 +444,7 @@ is ``bist_valid`` high with ``bist_write`` low.
      - ``g_lane[l].u_cmac_lane.u_sum_gate``
      - the lane's operand window two edges later
    * - matrix capture, both macros
-     - ``u_coef_store.u_capture_gate``,
-       ``u_coef_store.g_third_capture.u_capture_gate``
+     - ``u_coef_store.u_capture_gate``
      - ``E+2`` to ``E+7`` in correction, ``H+2`` after a host read, ``B+3``
        after a BIST read
    * - covariance capture
@@ -466,14 +465,14 @@ is ``bist_valid`` high with ``bist_write`` low.
        ``B+1`` and ``B+2`` for ``bist_valid``, and also ``B+3`` and ``B+4``
        for a BIST read
    * - reset
-     - all 18
+     - all 17
      - every edge ``n`` with ``core_rst_n`` low at edge ``n`` or ``n-1``
 
 The check runs ``workload``, ``calib``, ``mbist``, ``core_reset``, ``host``
 and ``test_mode`` of the locked bench and the four runs of the gating bench,
 each with its seed from the bench's list and at 8.333 ns. A run passes when
 the bench passes, the probe prints its verdict and a summary for each of the
-72 gates, and no summary shows an edge outside a window, a missed edge, a
+68 gates, and no summary shows an edge outside a window, a missed edge, a
 stray edge on ``gated_clk`` or a bin with the wrong count. Every group must
 also be seen open in its own windows, outside reset and test mode, in at
 least one run. The report goes to ``build/checks/clock_groups.rpt``. The
@@ -508,7 +507,7 @@ apart (one to six a partition in ``core_reset``, none in other runs).
    * - ``check-clock-groups-selftest``
      - ``workload`` with a longer output window, a shorter operand window
        and a held hold gate
-     - each case fails on its group, the other 17 groups pass
+     - each case fails on its group, the other 16 groups pass
 
 Figures
 -------

@@ -87,7 +87,7 @@ check-clock-groups-selftest: $(CHECK_CELLS)
 		grep -q "^  $$group .* FAIL$$" $(GROUPS_SELFTEST)/$$case.log || { echo "$$group did not fail in the $$case case"; exit 1; }; \
 		grep -q "^GROUP MISMATCH corr0 $$group at " $(GROUPS_SELFTEST)/$$case/workload/sim.log \
 			|| { echo "the probe named no $$group mismatch in the $$case case"; exit 1; }; \
-		test $$(grep -cE "^  [a-z0-9]+ +expected .* PASS$$" $(GROUPS_SELFTEST)/$$case.log) -eq 17 \
+		test $$(grep -cE "^  [a-z0-9]+ +expected .* PASS$$" $(GROUPS_SELFTEST)/$$case.log) -eq 16 \
 			|| { echo "another group failed in the $$case case"; exit 1; }; \
 		grep -q "^  workload FAIL$$" $(GROUPS_SELFTEST)/$$case.log || { echo "the $$case run did not fail"; exit 1; }; \
 	done

@@ -161,9 +161,11 @@ module coef_store #(
   wire        capture_clk;
   reg  [63:0] matrix_capture;
 
+  // the 32-bit macro's row would save too little behind a gate of its own,
+  // so both rows share one
   clock_gate u_capture_gate (
       .clk        (clk),
-      .enable     (read_done | bist_check[0] | reset_open),
+      .enable     (read_done | (|bist_check) | reset_open),
       .test_enable(test_mode),
       .gated_clk  (capture_clk)
   );
@@ -176,17 +178,9 @@ module coef_store #(
 
   generate
     if (LANES == 3) begin : g_third_capture
-      wire        lane2_capture_clk;
-      reg  [31:0] lane2_capture;
+      reg [31:0] lane2_capture;
 
-      clock_gate u_capture_gate (
-          .clk        (clk),
-          .enable     (read_done | bist_check[1] | reset_open),
-          .test_enable(test_mode),
-          .gated_clk  (lane2_capture_clk)
-      );
-
-      always @(posedge lane2_capture_clk) begin
+      always @(posedge capture_clk) begin
         lane2_capture <= memory_dout[95:64];
       end
 

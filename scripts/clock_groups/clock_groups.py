@@ -16,7 +16,7 @@ PERIOD_NS = 8.333
 
 PARTITIONS = [f"corr{number}" for number in range(4)]
 GROUPS = ["hold", "operand0", "operand1", "operand2", "multiply0", "multiply1", "multiply2",
-          "sum0", "sum1", "sum2", "matrix64", "matrix32", "cov0", "cov1", "pipeline", "output", "host", "bist"]
+          "sum0", "sum1", "sum2", "matrix", "cov0", "cov1", "pipeline", "output", "host", "bist"]
 
 # tests of the locked bench and of the gating bench, seeded from the benches'
 # own lists

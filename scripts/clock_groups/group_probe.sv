@@ -19,7 +19,7 @@ module group_partition #(
     input wire [17:0] gated
 );
 
-  localparam int GROUPS = 18;
+  localparam int GROUPS = 17;
   localparam int DEPTH = 16;
   localparam int SHOWN = 10;
 
@@ -27,14 +27,13 @@ module group_partition #(
   localparam int OPERAND = 1;
   localparam int MULTIPLY = 4;
   localparam int SUM = 7;
-  localparam int MATRIX64 = 10;
-  localparam int MATRIX32 = 11;
-  localparam int COV0 = 12;
-  localparam int COV1 = 13;
-  localparam int PIPELINE = 14;
-  localparam int OUTPUT = 15;
-  localparam int HOST = 16;
-  localparam int BIST = 17;
+  localparam int MATRIX = 10;
+  localparam int COV0 = 11;
+  localparam int COV1 = 12;
+  localparam int PIPELINE = 13;
+  localparam int OUTPUT = 14;
+  localparam int HOST = 15;
+  localparam int BIST = 16;
 
   localparam int FROM_BIN = 0;
   localparam int FROM_HOST = 1;
@@ -50,8 +49,7 @@ module group_partition #(
       OPERAND, OPERAND + 1, OPERAND + 2: return $sformatf("operand%0d", group - OPERAND);
       MULTIPLY, MULTIPLY + 1, MULTIPLY + 2: return $sformatf("multiply%0d", group - MULTIPLY);
       SUM, SUM + 1, SUM + 2: return $sformatf("sum%0d", group - SUM);
-      MATRIX64: return "matrix64";
-      MATRIX32: return "matrix32";
+      MATRIX: return "matrix";
       COV0: return "cov0";
       COV1: return "cov1";
       PIPELINE: return "pipeline";
@@ -113,7 +111,7 @@ module group_partition #(
             last = first + 7;
             has = 1;
           end
-        end else if (group == MATRIX64 || group == MATRIX32) begin
+        end else if (group == MATRIX) begin
           if (kind == 0) begin
             first = 2;
             last = 7;
@@ -138,7 +136,7 @@ module group_partition #(
         end
       end
       FROM_HOST: begin
-        if ((group == MATRIX64 || group == MATRIX32) && kind == 0) begin
+        if ((group == MATRIX) && kind == 0) begin
           first = 2;
           last = 2;
           has = 1;
@@ -149,7 +147,7 @@ module group_partition #(
         end
       end
       FROM_BIST_VALID: begin
-        if ((group == MATRIX64 || group == MATRIX32 || group == COV0 || group == COV1) && kind == 0) begin
+        if ((group == MATRIX || group == COV0 || group == COV1) && kind == 0) begin
           first = 3;
           last = 3;
           has = 1;
@@ -425,7 +423,6 @@ endmodule
                    PATH.u_cov_acc.u_pipeline_gate.gated_clk, \
                    PATH.u_cov_acc.u_cov1_capture_gate.gated_clk, \
                    PATH.u_cov_acc.u_cov0_capture_gate.gated_clk, \
-                   PATH.u_coef_store.g_third_capture.u_capture_gate.gated_clk, \
                    PATH.u_coef_store.u_capture_gate.gated_clk, \
                    PATH.g_lane[2].u_cmac_lane.u_sum_gate.gated_clk, \
                    PATH.g_lane[1].u_cmac_lane.u_sum_gate.gated_clk, \
