@@ -740,6 +740,107 @@ beside the memory's clock pin at the end of its branch, and the memory's
 clock pins join the gate's clock input, so the memory is clocked ahead of
 the buffered tree behind the gate.
 
+Gating of the partition's registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 clocked every partition register on every edge of the
+partition's clock, though most of them hold or carry unused data at the
+workload (``runs/023-partition-power-split.rst``). From release 1.5 the
+partition gates its registers by group below its ``core_clk`` input, with 17
+instances of ``clock_gate`` (``sg13g2_slgcp_1``, ``test_mode`` on the test
+enable). The top's partition gate at the core root still stops the whole
+partition between bursts. Each enable is a level made from the group's own
+registers or from registers one stage ahead of it, never from a partition
+input port through logic. It is high for the group's event and while any of
+the group's own valid, strobe or enable bits is set. Every gate is also open
+while ``core_rst_n`` is asserted and on the first edge after its release
+(``reset_done`` in ``corr``), because several valid flags clear by loading
+from registers that reset holds. Register ``reset_done`` is the only
+register that ``corr`` holds itself.
+
+Edges below count from the top's input edge ``n`` of the pipeline table, so
+the partition's port registers load the bin at ``n+1``. A host access taken
+by the port registers at edge ``h`` and a BIST command taken at edge ``b``
+count the same way. Modes 1 and 3 read the old sums, mode 3 also dumps them,
+and mode 2 writes the products in their place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 28 22
+
+   * - Group
+     - Registers
+     - Enable
+     - Open at edges
+   * - bin hold
+     - ``hold_sample``, ``hold_index``, ``hold_mode``
+     - ``port_valid``
+     - ``n+2``
+   * - operand, lane ``l``
+     - ``sample_register``, ``operand_register``
+     - word tag at stage 2 valid and carried by the lane
+     - ``n+3`` to ``n+8`` (correction), ``n+3`` to ``n+10`` on lanes 0 and
+       1 (calibration)
+   * - multiply stage, lane ``l``
+     - the four partial products
+     - the same from the stage 3 tags
+     - one edge after the operands
+   * - sum stage, lane ``l``
+     - ``product_real``, ``product_imag``
+     - the same from the stage 4 tags
+     - two edges after the operands
+   * - matrix capture
+     - capture rows of both matrix macros
+     - ``read_done`` (a lane or host read at the previous edge) or a BIST
+       read flag
+     - ``n+3`` to ``n+8`` (correction), ``h+2``, ``b+3``
+   * - covariance capture, ``cov0`` and ``cov1``
+     - port B capture row of each macro
+     - ``read_done`` of port B or the macro's BIST read flag
+     - ``n+5`` to ``n+12`` (modes 1 and 3), ``b+3``
+   * - covariance pipeline
+     - stage 4 and 5 tags, write port, sums, dump port
+     - a calibration word at stage 3, ``stage4_active``, ``stage5_active``
+       or ``write_valid``
+     - ``n+4`` to ``n+14`` (modes 1 to 3)
+   * - output register
+     - ``out_valid``, ``out_bin``, ``out_data``
+     - ``finish`` or ``out_valid``
+     - ``n+14``, ``n+15``
+   * - host return
+     - issue and capture flags and lanes, ``hst_rvalid``, ``hst_rdata``
+     - ``host_valid`` or any of the group's flags
+     - ``h+1`` to ``h+4`` (read), ``h+1`` (write)
+   * - BIST command stage
+     - stage beside each macro, expected values, comparison flags,
+       ``bist_fail``
+     - any command port register or any of the group's flags
+     - from ``b+1`` until two edges after the last ``bist_en`` and four
+       after the last read
+
+A lane carries words 0 to 5 of a correction bin. In a calibration bin lanes 0
+and 1 carry all eight words and lane 2 is closed. In words 6 and 7 of a
+correction bin the products keep word 5's value, and the accumulators add
+nothing for these words by their own word tags (the shares of ``acc_out``
+are zero for steps 6 and 7), as they did before the gates. The capture rows
+of the two matrix macros share one gate, since the 32-bit macro's row alone
+would save 0.070 mW, under the 0.1 mW below which a group stays ungated.
+A core reset ends every window under way.
+
+Ungated are the port registers (``bin_``, ``hst_`` and the BIST command
+stage), whose only registers ahead are the top's, the word sequencer, the
+word tag and valid pipeline that the gates, the accumulators and
+``cov_acc`` read, the accumulators, ``result_bin``, the ``read_done`` flags
+and ``reset_done``. No memory clock is gated and no memory enable changed.
+The hold registers lost their load enable, which equals their gate's enable
+outside reset. In scan shift and capture ``test_mode`` holds every gate
+open, so the chains and their lengths are unchanged, and the gates are not
+scan cells.
+
+Each gate is placed by the placer at its registers and heads their subtree.
+The gates' delay takes the place of delay stages ahead of the registers'
+tree: the macro chains need 4 stages where release 1.4 needed 6.
+
 Dump memory clock
 ~~~~~~~~~~~~~~~~~
 
@@ -1170,6 +1271,14 @@ groups (commit 07b3ae0). The reason is the idle power report of release
 1.0 (``runs/010-idle-power-1.0.rst``), which found 8.44 of the top's
 10.32 mW at idle in groups that loaded on every cycle. The partition's RTL,
 the ports and the outline are unchanged.
+
+Release 1.5 changes the partition's RTL after the freeze to gate its
+register groups (commits 54e11cb and 1272214). The reason is the power
+split of release 1.4 (``runs/023-partition-power-split.rst``): 12.6 of the
+partition's 32.08 mW at the 120 MHz workload went to its registers and 3.74
+mW to its clock tree, while the groups above hold or carry unused data for
+most edges, with a predicted saving of 5.9 mW. The ports, the function at
+the ports, the latency, the pins and the outline are unchanged.
 
 Derived figures
 ---------------
