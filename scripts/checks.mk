@@ -59,3 +59,19 @@ hold-causes: hold-census
 		$(CHECK_OPENROAD) scripts/hold_causes.tcl > $(BUILD)/checks/hold_causes_corr.log 2>&1 \
 		|| { tail -3 $(BUILD)/checks/hold_causes_corr.log; exit 1; }
 	@cat $(BUILD)/checks/hold_causes_corr.txt
+
+# worst enable slack of each partition clock gate, setup at slow and hold at
+# fast at each grade, on sign-off's extraction of the routed partition: a
+# figure for runs/, not a check
+GATE_CORNERS = slow fast
+.PHONY: gate-enables
+gate-enables: $(CORR)/final.def
+	@mkdir -p $(BUILD)/checks
+	@for corner in $(GATE_CORNERS); do for grade in $(GRADES); do \
+		spef=$$(ls $(BUILD)/signoff/corr/parasitics/$${corner}_*.spef) || exit 1; \
+		GATES_DEF=$(CORR)/final.def GATES_SPEF=$$spef GATES_CORNER=$$corner GATES_GRADE=$$grade \
+			GATES_OUT=$(BUILD)/checks/gate_enables_$${corner}_$$grade.txt \
+			$(CHECK_OPENROAD) scripts/gates/gate_enables.tcl > $(BUILD)/checks/gate_enables_$${corner}_$$grade.log 2>&1 \
+			|| { tail -3 $(BUILD)/checks/gate_enables_$${corner}_$$grade.log; exit 1; }; \
+		cat $(BUILD)/checks/gate_enables_$${corner}_$$grade.txt; \
+	done; done
