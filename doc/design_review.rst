@@ -355,6 +355,65 @@ covers each row is named in the test plan (``doc/verification.rst``).
        both command register stages is about 5,150, within 6,000.
      - the bench's ``mbist_cycles`` FIGURE at both grades in the release
        run (``runs/022``)
+   * - K1
+     - The lanes' gates were planned open for words 0 to 5 of every bin. A
+       calibration bin uses all eight words, so in words 6 and 7 the
+       products would keep word 5's value and ``cov_acc`` would add it to
+       the diagonal sums of every dump. Lane 2 was also said to idle in
+       correction, where it works. It idles in calibration.
+     - serious
+     - The lanes' windows depend on the pass type: words 0 to 5 of a
+       correction bin on lanes 0 to 2, all eight words of a calibration bin
+       on lanes 0 and 1, lane 2 closed in calibration.
+     - locked bench ``calib`` (dump sums against the model) at both levels;
+       ``check-clock-groups`` in ``calib``, ``dump_read`` and
+       ``mbist_after_dump`` (``runs/024``)
+   * - K2
+     - MBIST compares the functional read registers. With the capture rows
+       and ``cov_acc``'s port B registers opened by lane and host reads
+       alone, a march would compare against one stale word and every good
+       macro would set its fail bit.
+     - serious
+     - The capture rows open on each BIST read too, from the BIST read flag
+       one register stage ahead of the capture edge, and ``bist_local`` is
+       open from a command until the results are held.
+     - locked bench ``mbist`` and ``mbist_fault`` at both grades;
+       ``check-clock-groups`` in ``mbist`` and ``mbist_after_dump``
+       (``runs/024``)
+   * - K3
+     - One gate for a lane with its operands would have to be open at edges
+       4 to 10 of each 8 to carry words 0 to 5 through both multiply
+       stages. Closed at edge 10, the second stage keeps word 4, which is
+       then added twice. Held open by valid bits, it is open on all eight
+       edges and saves nothing.
+     - serious
+     - Each lane register stage (operands, first and second multiply stage)
+       has its own gate, open one edge after the stage ahead and enabled
+       from the word tag of the stage ahead. The tag and valid pipeline
+       stays ungated.
+     - locked bench ``workload`` and ``calib`` at both levels; per-stage
+       edge counts of ``check-clock-groups`` (``runs/024``)
+   * - K4
+     - The bin capture register loads at the partition's first edge and
+       only the top's input stage lies ahead of it, so a gate's enable
+       there would be a port through logic, which no budget covers.
+     - minor
+     - The partition's input port registers (``bin_``, ``hst_``, the BIST
+       command stage) stay ungated, and gating starts behind them.
+     - partition sign-off ``slack`` at both grades; the gates' enable
+       slacks at slow and fast (``make gate-enables``, ``runs/024``);
+       locked bench ``workload``
+   * - K5
+     - A mutant that holds a gate's enable at 1 changes nothing at the
+       ports, so the locked bench passes and it survives, and no test
+       looks at a gated clock.
+     - minor
+     - The project's own check counts each group's gated clock edges for
+       each bin against the group's stated window, at the workload, in
+       calibration with its dump, in MBIST and in reset.
+     - ``check-clock-groups`` (ten runs) and its selftest, which fails on a
+       widened window, a narrowed window and the hold gate's enable held
+       high (``doc/verification.rst``); sign-off mutants at both levels
 
 Rows S1 to S3 were found later by reading the plan, and the interface
 specification (``doc/interface.rst``) settles them. Rows L1 to L4 come from
@@ -363,7 +422,10 @@ for (``runs/001-lanes.rst``). Row A1 is a change of the reset plan that the
 testbench's ``fab_reset`` run called for. Rows C1 to C4 come from the
 review of the clock gating change of release 1.1, and row C5 from building
 it against the release-1.0 bench. Rows H1 to H4 come from the review of the
-partition's hold repair and output hold budget for release 1.3, and rows G1
-to G5 from the review of the 140 MHz speed grade for release 1.4. Their
-runs are ``020`` (release 1.3's layout timed at 140 MHz), ``021`` (closing
-the grade) and ``022`` (release 1.4).
+partition's hold repair and output hold budget for release 1.3, rows G1
+to G5 from the review of the 140 MHz speed grade for release 1.4, with the
+runs ``020`` (release 1.3's layout timed at 140 MHz), ``021`` (closing the
+grade) and ``022`` (release 1.4). Rows K1 to K5 come from the review of the
+partition's register clock gating for release 1.5, with the runs ``023``
+(release 1.4's power split), ``024`` (the gated partition's layout and
+sign-off) and ``025`` (release 1.5).

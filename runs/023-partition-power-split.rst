@@ -174,6 +174,25 @@ The saving takes the whole internal power of a gated register, including
 its data-dependent part, so it is an upper estimate for groups that change
 while their gate is open.
 
+Groups taken
+------------
+
+Every candidate group is gated except the lane-2 capture row on its own,
+whose 0.070 mW is under the 0.1 mW below which a group stays ungated. The
+capture rows of both matrix macros share one gate instead, which saves
+0.211 mW by this table and opens on the same lane, host and BIST reads.
+
+The two groups that change more often than their planned share were read
+in the RTL. The covariance pipeline loads at every edge of a correction
+pass because ``cov0_sum`` and ``cov1_sum`` take each lane product whether
+or not a write follows, and ``write_valid`` keeps the memories from using
+them, so those loads are of no use. The operand registers load in words 6
+and 7 of a correction bin, and lane 0's multiply and sum stages carry what
+those loads give, while ``acc_out`` adds nothing for these words by its
+word tags (its shares are zero for steps 6 and 7). Both groups therefore
+keep their planned shares. The accumulators, the word tags and the port
+registers stay on the partition clock, as planned.
+
 Not done
 --------
 
