@@ -196,7 +196,7 @@ runs-pictures:
 
 # the project's tests, as CI runs them
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
-CHECK_SELFTESTS = check-macro-paths-selftest
+CHECK_SELFTESTS = check-macro-paths-selftest check-clock-groups check-clock-groups-selftest power-split-selftest
 
 .PHONY: test
 test:

@@ -44,8 +44,9 @@ GROUPS = [
     ("sum 0", r"g_lane\[0\]\.u_cmac_lane\.product_(real|imag)" + CORE, 6 / 8),
     ("sum 1", r"g_lane\[1\]\.u_cmac_lane\.product_(real|imag)" + CORE, 6 / 8),
     ("sum 2", r"g_lane\[2\]\.u_cmac_lane\.product_(real|imag)" + CORE, 6 / 8),
-    ("matrix capture", r"u_coef_store\.capture\[([0-9]|[1-5][0-9]|6[0-3])\]\$", 6 / 8),
-    ("lane-2 capture", r"u_coef_store\.capture\[(6[4-9]|[78][0-9]|9[0-5])\]\$", 6 / 8),
+    ("matrix capture", r"u_coef_store\.(matrix_)?capture\[([0-9]|[1-5][0-9]|6[0-3])\]\$", 6 / 8),
+    ("lane-2 capture", r"u_coef_store\.(capture\[(6[4-9]|[78][0-9]|9[0-5])\]|g_third_capture\.lane2_capture\[\d+\])\$",
+     6 / 8),
     ("covariance capture", r"u_cov_acc\.cov[01]_capture" + CORE, 0.0),
     ("covariance pipeline", r"u_cov_acc\.(stage[45]_(active|mode|addr)|write_(valid|addr)|cov[01]_sum"
                             r"|dump_(valid|addr|data))" + CORE, 0.0),
