@@ -478,8 +478,12 @@ also be seen open in its own windows, outside reset and test mode, in at
 least one run. The report goes to ``build/checks/clock_groups.rpt``. The
 selftest repeats ``workload`` with the output register's windows an edge
 longer (``+group_widen=output``), with operand lane 0's an edge shorter
-(``+group_narrow=operand0``) and with a copy of ``rtl/corr/bin_capture.v``
-whose hold gate has its enable tied high. Each case must fail on its own
+(``+group_narrow=operand0``), with a copy of ``rtl/corr/bin_capture.v``
+whose hold gate has its enable tied high, and with a copy of
+``rtl/corr/coef_store.v`` whose host capture flag ``read_captured`` is held
+at 1. The last is a mutant that sign-off's draw holds and the benches do not
+see at the block's ports, since the top reads ``hst_rdata`` at a fixed
+latency and leaves ``hst_rvalid`` unused. Each case must fail on its own
 group alone.
 
 A core reset ends every window under way, because it clears the sequencer,
@@ -505,8 +509,8 @@ apart (one to six a partition in ``core_reset``, none in other runs).
      - six runs of ``brachium_tb``, four of ``brachium_gating_tb``
      - 10 of 10 pass
    * - ``check-clock-groups-selftest``
-     - ``workload`` with a longer output window, a shorter operand window
-       and a held hold gate
+     - ``workload`` with a longer output window, a shorter operand window,
+       a held hold gate and a held host capture flag
      - each case fails on its group, the other 16 groups pass
 
 Figures

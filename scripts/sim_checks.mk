@@ -66,18 +66,24 @@ check-clock-groups: $(CHECK_CELLS)
 		--out $(CHECKS)/clock_groups --report $(CHECKS)/clock_groups.rpt
 
 # one workload run for each bad case: the output register's window an edge
-# longer, operand lane 0's an edge shorter, and the hold gate's enable held high
+# longer, operand lane 0's an edge shorter, the hold gate's enable held high,
+# and the host return's capture flag held at 1 (a mutant that the locked
+# bench does not see)
 GROUPS_SELFTEST = $(CHECKS)/clock_groups_selftest
 
 check-clock-groups-selftest: $(CHECK_CELLS)
 	@rm -rf $(GROUPS_SELFTEST) && mkdir -p $(GROUPS_SELFTEST)
 	@sed -f tests/cases/clock_groups/hold_enable_high.sed rtl/corr/bin_capture.v > $(GROUPS_SELFTEST)/bin_capture.v
 	@! cmp -s rtl/corr/bin_capture.v $(GROUPS_SELFTEST)/bin_capture.v || { echo "the edit changed nothing"; exit 1; }
-	@for case in widen narrow held; do \
+	@sed -f tests/cases/clock_groups/read_captured_high.sed rtl/corr/coef_store.v > $(GROUPS_SELFTEST)/coef_store.v
+	@test $$(diff rtl/corr/coef_store.v $(GROUPS_SELFTEST)/coef_store.v | grep -c '^>') -eq 4 \
+		|| { echo "the edit of coef_store.v did not take"; exit 1; }
+	@for case in widen narrow held captured; do \
 		case $$case in \
 			widen) more="--plusarg +group_widen=output"; group=output ;; \
 			narrow) more="--plusarg +group_narrow=operand0"; group=operand0 ;; \
 			held) more="--replace rtl/corr/bin_capture.v=$(GROUPS_SELFTEST)/bin_capture.v"; group=hold ;; \
+			captured) more="--replace rtl/corr/coef_store.v=$(GROUPS_SELFTEST)/coef_store.v"; group=host ;; \
 		esac; \
 		python3 scripts/clock_groups/clock_groups.py --simulator "$(SIM4)" --cells $(CHECK_CELLS) --runs workload \
 			--out $(GROUPS_SELFTEST)/$$case --report $(GROUPS_SELFTEST)/$$case.rpt $$more \
@@ -91,7 +97,7 @@ check-clock-groups-selftest: $(CHECK_CELLS)
 			|| { echo "another group failed in the $$case case"; exit 1; }; \
 		grep -q "^  workload FAIL$$" $(GROUPS_SELFTEST)/$$case.log || { echo "the $$case run did not fail"; exit 1; }; \
 	done
-	@echo "check-clock-groups-selftest: the longer output window, the shorter operand window and the held hold gate failed"
+	@echo "check-clock-groups-selftest: the longer output window, the shorter operand window, the held hold gate and the held host capture flag failed"
 
 # standard-cell power at idle against full load at each grade, from the
 # sign-off power runs
