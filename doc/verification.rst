@@ -562,40 +562,54 @@ Mutants
 The sign-off mutation check (``--only lock,design,bench,mutants``) draws 30
 mutants over all modules and 20 more in control logic at each level. The
 table gives the mutants caught with the nine runs before ``test_mode`` was
-added, with the ten runs of ``design.json`` at release 1.0, and at release
-1.1 on the gated top, counted by the ten runs alone as at a release.
-Proved equivalent and set-aside mutants are replaced by the check and are
-not counted.
+added, with the ten runs of ``design.json`` at release 1.0, at release 1.1
+on the gated top, and at release 1.5 on the gated partition (the record run
+of ``runs/024``, where the gating bench's ``gaps`` caught one more at the
+top, the covariance read enable held on),
+counted by the ten runs alone as at a release. Proved equivalent and
+set-aside mutants are replaced by the check and are not counted. The bars
+are 26 of 30 and 14 of 20.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 20 22 22
+   :widths: 20 12 17 17 17 17
 
    * - Level
      - Draw
      - Nine runs
      - Ten runs, 1.0
      - Ten runs, 1.1
+     - Ten runs, 1.5
    * - ``brachium``
      - all
      - 27 of 30
      - 29 of 30
      - 28 of 30
+     - 27 of 30
    * - ``brachium``
      - control
      - 16 of 20
      - 17 of 20
      - 17 of 20
+     - 16 of 20
    * - ``corr``
      - all
      - 27 of 30
      - 28 of 30
      - 28 of 30
+     - 26 of 30
    * - ``corr``
      - control
      - 14 of 20
      - 16 of 20
      - 15 of 20
+     - 15 of 20
+
+The gates of release 1.5 move the draw, since the draw follows each
+expression's text. Of the partition's new survivors, ``read_captured``
+stuck at 1 (control draw at both levels) is caught by the project's own
+``check-clock-groups``, whose selftest holds that flag at 1. The others are
+listed below with their reasons.
 
 The ``test_mode`` run catches the bypass mutants of the memory wrappers and
 of the core reset synchronizer, and a BIST memory enable held on.
@@ -638,7 +652,8 @@ without reaching inside the design.
        first bench does not see them. The gating bench's access count in
        ``gaps`` catches both of the current draw; at a release the first
        bench alone judges, so they count as survivors there.
-   * - MBIST data background inverted
+   * - MBIST data background inverted (at the top's controller, and at
+       one partition macro's BIST data stage at release 1.5)
      - March C- passes a good memory and finds each planted fault with
        either background, and the memories are undefined after a run.
    * - result merge gate enable with ``EMPTY`` stuck, so the gate never
@@ -657,7 +672,8 @@ without reaching inside the design.
      - The address change is a one-to-one mapping, under which March C-
        passes a good memory and still finds each planted fault.
    * - valid flags that are never reset (partition input, result and BIST
-       port registers)
+       port registers, and the word tag valid ``stage2_valid`` at release
+       1.5)
      - The partition clocks run while ``core_rst_n`` is low, so these flags
        are loaded from registers held in reset and clear before
        ``res_valid`` is judged. The result checker still holds ``res_valid``
@@ -667,3 +683,19 @@ without reaching inside the design.
      - Outside a bin the step tags rest at step 0, where a valid stage only
        reloads the sums and no result ends. Every bin reloads its sums at
        step 0, so the results are unchanged.
+   * - host return capture flag ``read_captured`` stuck at 1 (release 1.5)
+     - The partition then presents ``hst_rvalid`` high and its current read
+       word on ``hst_rdata`` in every cycle. The top takes ``hst_rdata`` of
+       the addressed partition at a fixed latency and leaves ``hst_rvalid``
+       unused, so the block's ports do not change. ``check-clock-groups``
+       catches it, because the host gate then stays open outside its
+       window (``check-clock-groups-selftest``, case ``captured``).
+   * - BIST command gate enable without its term for pending comparisons
+       (``|check_access``, top draw, release 1.5)
+     - ``bist_en`` stays high over the comparisons of a march's last read
+       and holds the command gate open by itself, so the term matters only
+       for a BIST read without ``bist_en``, which the top's controller never
+       issues. With the term removed in a copy of ``bist_local.v``, the
+       ``mbist`` run of ``check-clock-groups`` still passed (run by hand on
+       commit 7ebff43), so no test at the block's ports or of the stated
+       windows can see it.

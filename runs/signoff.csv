@@ -5,71 +5,71 @@ brachium,bench_latency_cycles,15
 brachium,bench_mbist_cycles,5132
 brachium,bench_power_from_ns,703639
 brachium,bench_power_to_ns,720705
-brachium,cell_area_um2,164797
+brachium,cell_area_um2,166208
 brachium,core_area_um2,2.03983e+06
 brachium,die_area_um2,8.55874e+06
 brachium,excepted_endpoints,820
 brachium,exceptions,12
-brachium,hold_slack_ns,0.051798
+brachium,hold_slack_ns,0.038959
 brachium,max_delays_ns,8.333
 brachium,period_ns,8.333
-brachium,power_mw,136.816
-brachium,setup_slack_ns,1.30749
+brachium,power_mw,111.245
+brachium,setup_slack_ns,1.32943
 brachium,synth_cells,4666
 brachium,timed_endpoints,14247
-brachium,wire_length_um,2.2995e+06
+brachium,wire_length_um,2.31799e+06
 brachium-140,bench_bins_per_cycle,0.5
 brachium-140,bench_cycles,93578
 brachium-140,bench_latency_cycles,15
 brachium-140,bench_mbist_cycles,5132
 brachium-140,bench_power_from_ns,703639
 brachium-140,bench_power_to_ns,720705
-brachium-140,cell_area_um2,164797
+brachium-140,cell_area_um2,166208
 brachium-140,core_area_um2,2.03983e+06
 brachium-140,die_area_um2,8.55874e+06
 brachium-140,excepted_endpoints,820
 brachium-140,exceptions,12
-brachium-140,hold_slack_ns,0.051798
+brachium-140,hold_slack_ns,0.038959
 brachium-140,max_delays_ns,7.143
 brachium-140,period_ns,7.143
-brachium-140,power_mw,159.218
-brachium-140,setup_slack_ns,0.117486
+brachium-140,power_mw,129.314
+brachium-140,setup_slack_ns,0.139424
 brachium-140,synth_cells,4666
 brachium-140,timed_endpoints,14247
-brachium-140,wire_length_um,2.2995e+06
+brachium-140,wire_length_um,2.31799e+06
 corr,bench_bins_per_cycle,0.5
 corr,bench_cycles,93578
 corr,bench_latency_cycles,15
 corr,bench_mbist_cycles,5132
 corr,bench_power_from_ns,703639
 corr,bench_power_to_ns,720705
-corr,cell_area_um2,300929
+corr,cell_area_um2,298844
 corr,core_area_um2,1.49009e+06
 corr,die_area_um2,1.5115e+06
 corr,excepted_endpoints,0
 corr,exceptions,6
-corr,hold_slack_ns,0.063766
+corr,hold_slack_ns,0.061771
 corr,period_ns,8.333
-corr,power_mw,32.0805
-corr,setup_slack_ns,1.00222
-corr,synth_cells,18080
-corr,timed_endpoints,13782
-corr,wire_length_um,1.23591e+06
+corr,power_mw,25.6486
+corr,setup_slack_ns,0.902305
+corr,synth_cells,18033
+corr,timed_endpoints,13857
+corr,wire_length_um,1.2285e+06
 corr-140,bench_bins_per_cycle,0.5
 corr-140,bench_cycles,93578
 corr-140,bench_latency_cycles,15
 corr-140,bench_mbist_cycles,5132
 corr-140,bench_power_from_ns,703639
 corr-140,bench_power_to_ns,720705
-corr-140,cell_area_um2,300929
+corr-140,cell_area_um2,298844
 corr-140,core_area_um2,1.49009e+06
 corr-140,die_area_um2,1.5115e+06
 corr-140,excepted_endpoints,0
 corr-140,exceptions,6
-corr-140,hold_slack_ns,0.063766
+corr-140,hold_slack_ns,0.061771
 corr-140,period_ns,7.143
-corr-140,power_mw,37.3515
-corr-140,setup_slack_ns,0.360154
-corr-140,synth_cells,18080
-corr-140,timed_endpoints,13782
-corr-140,wire_length_um,1.23591e+06
+corr-140,power_mw,29.8299
+corr-140,setup_slack_ns,0.116296
+corr-140,synth_cells,18033
+corr-140,timed_endpoints,13857
+corr-140,wire_length_um,1.2285e+06
