@@ -7,6 +7,25 @@ bars, runs every own check and builds the hand-off. A release is named by
 its commit. The table of releases and the state of the current one are in the
 README, and the record of every run in ``runs/``.
 
+Release 1.5
+-----------
+
+Release 1.5 gates the partition's register clocks by group below its clock
+input and keeps the bench, the reference model, the function at the ports,
+the latency, the pins, the outline, the floorplan and the memories of
+release 1.4. The power split of release 1.4 (``runs/023``) gave the reason
+for the RTL change after the freeze. Each partition has 17 clock gates:
+the bin hold, each lane's operand, multiply and sum stages in windows set
+by the pass type, the capture rows of the matrix and covariance macros
+opened by lane, host and BIST reads, the covariance pipeline, the output
+register, the host return and the BIST command stage. The port registers,
+the word tag pipeline and the accumulators stay on the partition clock, and
+no memory clock is gated. The partition's power at the 120 MHz workload
+fell from 32.08 to 25.65 mW and the block's from 136.82 to 111.25 mW. The
+top's clock tree stage now leaves shift hold between its core and fabric
+trees to the routed rebalance of the scan roots (``runs/024``). The
+release run is ``runs/025``.
+
 Release 1.4
 -----------
 

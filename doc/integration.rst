@@ -98,6 +98,38 @@ onto the TopMetal1 pins. No other supply connection is needed. The
 block meets a static IR drop of 3% per rail measured from the ring, and the
 chip's own drop up to the ring is outside that figure.
 
+The block's power at 1.20 V and the typical corner, from sign-off's power
+on the bench's runs of release 1.5's record run (``runs/024``), is given
+below for the sustained workload (a bin every two cycles), at-speed MBIST
+of all 20 macros and a calibration pass with its dump. The MBIST and
+calibration figures of the top count each partition as four copies of one
+partition's case power. Static IR stays under 0.33% per level and rail in
+every case (``make check-ir-split``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Block at 120 MHz (mW)
+     - Block at 140 MHz (mW)
+     - One partition at 120 MHz (mW)
+     - One partition at 140 MHz (mW)
+   * - workload
+     - 111.25
+     - 129.31
+     - 25.65
+     - 29.83
+   * - at-speed MBIST
+     - 136.01
+     - 158.58
+     - 23.21
+     - 27.07
+   * - calibration pass with its dump
+     - 201.01
+     - 236.70
+     - 36.09
+     - 42.64
+
 Keep-outs
 ---------
 

@@ -304,3 +304,16 @@ corner. A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - ``024-partition-gating``
+     - 118c3fd (record)
+     - all four, flat at both grades
+     - the partition's registers gated by group (17 gates); GDS and record
+       run with the DRC deck's extra rules, SIGNOFF PASS at all four levels;
+       partition power 25.65 mW at the 120 MHz workload (1.4: 32.08)
+     - 120 MHz: partition +0.902, top +1.329, flat +1.306; 140 MHz:
+       partition +0.116, top +0.139, flat +0.116
+     - 0
+     - partition +0.062, top +0.039 (shift), flat +0.039 (shift)
+     - 0
+     - 0
+     - 298,844 and 166,208
