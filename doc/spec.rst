@@ -1336,12 +1336,14 @@ Derived figures
      - about 850 cycles
    * - partition flops
      - 1,824 at first synthesis (``runs/001-lanes.rst``), 1,843 built
+       to release 1.4, 1,846 from release 1.5 (``reset_done`` and two
+       ``read_done`` flags)
      - 2,250
-     - 407
+     - 404
    * - longest scan chain
-     - 615 flops
+     - 615 flops, 616 from release 1.5
      - 750
-     - 135 flops
+     - 134 flops
 
 References
 ----------
