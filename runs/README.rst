@@ -317,3 +317,16 @@ corner. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 298,844 and 166,208
+   * - ``025-release-1.5``
+     - 118c3fd (record), 87e5f0e (release)
+     - all four, flat at both grades
+     - release: SIGNOFF PASS at ``corr``, ``corr-140``, ``brachium`` and
+       ``brachium-140``, every own check, the hand-off and its selftest at
+       each grade; final DEFs equal the record build's
+     - 120 MHz: partition +0.902, top +1.329, flat +1.306; 140 MHz:
+       partition +0.116, top +0.139, flat +0.116
+     - 0
+     - partition +0.062, top +0.039 (shift), flat +0.039 (shift)
+     - 0
+     - 0
+     - 298,844 and 166,208
