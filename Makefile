@@ -212,3 +212,4 @@ FORCE:
 -include scripts/maps.mk
 -include scripts/handoff.mk
 -include scripts/power.mk
+-include flow/brachium/eco1.mk

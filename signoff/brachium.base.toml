@@ -1,95 +1,15 @@
 # Brachium-2SB top level: what both speed grades share. The configurations
 # brachium.toml (120 MHz) and brachium-140.toml (140 MHz) include it with
 # their own limits and read the same build; each names the partition run
-# of its grade.
+# of its grade. The top's settings that the ECO levels share with it are in
+# brachium.common.toml.
 design = "design.json"
 
 # the power window, and in a case beside the workload each partition's power,
 # from the file that power_case names
-include = "$power_case"
+include = ["$power_case", "signoff/brachium.common.toml"]
 
 [files]
 synth = "build/brachium/synth.v"
 def = "build/brachium/final.def"
 gds = "build/brachium/final.gds"
-
-# ports that the specification leaves to the block: scan, test controls,
-# clocks and resets; in shift every port gets half the scan period
-[[timing.port]]
-name = "*"
-modes = ["func", "mbist"]
-input_ns = [0.0, 3.8]
-output_ns = [0.0, 3.8]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# cases of the clock gating change that the release-1.0 bench leaves out
-[[extra_bench]]
-top = "brachium_gating_tb"
-files = ["model/brachium_model.sv", "tb/sram_fault_pkg.sv", "tests/brachium_gating_tb.sv"]
-plusargs = ["+test=gaps +seed=11", "+test=ahb +seed=12", "+test=dump_read +seed=13", "+test=mbist_after_dump +seed=14"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = "tb/sram/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = "tb/sram/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = "tb/sram/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
-reason = "the slave takes every transfer alike: burst type and protection carry nothing it uses, and htrans[0] only tells SEQ from NONSEQ"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
-
-[[inserted]]
-hold = { "clockgate*/SCE" = 0 }
-stage = "synthesis"
-reason = "the clock gates that synthesis infers for the top's registers get test_mode on their test enable after synthesis; in test mode they pass every edge, which the RTL does not describe"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-reason = "the core reset is asserted asynchronously and released through a synchronizer in the core domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_slave.ctrl", "u_cal_seq.cal_active", "u_cal_seq.dump_busy", "u_cal_seq.dump_full", "u_cal_seq.overrun", "u_cal_seq.step_pending", "u_host_bridge.u_core.ack_toggle", "u_host_bridge.u_core.core_ready", "u_host_bridge.u_fab.req_toggle", "u_in_stage.empty", "u_in_stage.seq_err", "u_mbist_ctrl.busy", "u_mbist_ctrl.done", "u_mbist_ctrl.fail"]
-reason = "control and status levels and the bridge's handshake toggles, each held in its own domain and taken through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_host_bridge.u_fab.fab_up"]
-reason = "the fabric half's out-of-reset level, which clears the core half of the bridge through a synchronizer in the core domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_host_bridge.u_core.resp_rdata", "u_host_bridge.u_core.resp_err"]
-to = ["u_host_bridge.u_fab.resp_rdata", "u_host_bridge.u_fab.resp_err"]
-reason = "the core half's response, held until the fabric half takes it on the synchronized acknowledge toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_host_bridge.u_fab.req_write", "u_host_bridge.u_fab.req_addr", "u_host_bridge.u_fab.req_kind", "u_host_bridge.u_fab.req_wdata"]
-reason = "the fabric half's request, held from its toggle until the acknowledge returns; the core half uses it only after the synchronized request toggle"
-
-[power]
-workload = "$power_run $power_plusargs"

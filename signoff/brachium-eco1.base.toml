@@ -1,0 +1,35 @@
+# Brachium-2SB top level with ECO eco1: what both speed grades share. The
+# ECO is taken on release 1.5's routed top, which the released sources
+# rebuild, and the configurations brachium-eco1.toml (120 MHz) and
+# brachium-eco1-140.toml (140 MHz) include it with their own limits.
+design = "designs/brachium-eco1.json"
+
+include = ["$power_case", "signoff/brachium.common.toml"]
+
+[files]
+synth = "build/brachium-eco1/synth.v"
+def = "build/brachium-eco1/final.def"
+gds = "build/brachium-eco1/final.gds"
+
+[frozen]
+start = "build/brachium/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# the ECO's own bounds: a few gates on a frozen layout
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"
