@@ -303,7 +303,7 @@ until 16 core cycles after its bin 255 (or its last bin, if the next pass
 starts first). Bins that arrive after a dump pass's bin 255 and before the
 next bin 0 (only possible out of order) are processed as a fresh pass and
 give no dump word. When ``DUMP_BUSY`` falls, ``STATUS.DUMP_FULL`` rises, and ``ahb_irq``
-follows ``DUMP_FULL`` while ``CTRL.IRQ_EN`` is set. The host clears
+follows ``DUMP_FULL`` while ``CTRL.IRQ_EN`` is set (Interrupt). The host clears
 ``DUMP_FULL`` with the ``DUMP_CLEAR`` command once it has read the buffers.
 
 A grid step is requested with the ``GRID_STEP`` command. It is refused with
@@ -383,7 +383,16 @@ window, gets an ERROR response and changes nothing.
      - ``IRQ_EN``
      - 0
      - ``ahb_irq`` follows ``STATUS.DUMP_FULL``
-   * - 31:3
+   * - 3
+     - ``IRQ_BIST``
+     - 0
+     - ``ahb_irq`` follows ``STATUS.BIST_END`` and ``STATUS.BIST_ABORTED``
+   * - 4
+     - ``IRQ_ERR``
+     - 0
+     - ``ahb_irq`` follows ``STATUS.SEQ_ERR``, ``STATUS.OVERRUN`` and
+       ``STATUS.CAL_RESTART``
+   * - 31:5
      -
      - 0
      - read as zero
@@ -449,7 +458,11 @@ synchronizers, so a change in the core shows within 4 fabric cycles.
      - ``BIST_ABORTED``
      - fabric
      - sticky: a core reset came while MBIST was running
-   * - 31:12
+   * - 12
+     - ``BIST_END``
+     - fabric
+     - sticky: an MBIST run whose ``BIST_START`` was answered OKAY has ended
+   * - 31:13
      -
      -
      - read as zero
@@ -494,8 +507,45 @@ stays set.
 ``CLEAR``
 ~~~~~~~~~
 
-Writing 1 to bit 10 clears ``STATUS.CAL_RESTART``, and writing 1 to bit 11
-clears ``STATUS.BIST_ABORTED``. Other bits are ignored.
+Writing 1 to bit 10 clears ``STATUS.CAL_RESTART``, writing 1 to bit 11
+clears ``STATUS.BIST_ABORTED``, and writing 1 to bit 12 clears
+``STATUS.BIST_END``. Other bits are ignored.
+
+Interrupt
+~~~~~~~~~
+
+``ahb_irq`` is a fabric register. It is high in the fabric cycle after any
+of these terms holds, and low in the cycle after none does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enable
+     - Sources
+   * - ``CTRL.IRQ_EN``
+     - ``STATUS.DUMP_FULL``
+   * - ``CTRL.IRQ_BIST``
+     - ``STATUS.BIST_END``, ``STATUS.BIST_ABORTED``
+   * - ``CTRL.IRQ_ERR``
+     - ``STATUS.SEQ_ERR``, ``STATUS.OVERRUN``, ``STATUS.CAL_RESTART``
+
+Every source is a sticky bit, or the level ``DUMP_FULL``, that only the host
+clears: ``DUMP_FULL``, ``SEQ_ERR`` and ``OVERRUN`` by their ``CMD``
+commands, the fabric bits by ``CLEAR``. An interrupt ends when the host
+clears its source or its enable. The fabric bits and the enables act on
+``ahb_irq`` one fabric cycle after the edge that changes them; a core bit
+acts once it is seen through its synchronizer, within 4 fabric cycles of
+its change in the core.
+
+``BIST_END`` is set when ``STATUS.BIST_DONE`` rises, as seen in the fabric
+domain, after a ``BIST_START`` that was answered OKAY, which is the event
+that ends the wait that ``BIST_ABORTED`` watches. One run sets at most one
+of the two: a core reset during the run sets ``BIST_ABORTED`` and no
+``BIST_END``. The level ``BIST_DONE`` is no source, because it stays set
+until the next ``BIST_START`` and would report an old run to a host that
+enables ``IRQ_BIST`` again. The fabric sticky bits and ``ahb_irq`` are
+clocked on every fabric cycle, so a source raises ``ahb_irq`` while the bus
+is idle.
 
 ``BIST_FAIL``
 ~~~~~~~~~~~~~
@@ -588,9 +638,11 @@ transfer after the reset.
        a ``BIST_START`` had been answered OKAY and ``BIST_DONE`` not yet
        seen. A ``BIST_START`` still waiting for its answer gets ERROR, and
        then ``BIST_ABORTED`` is not set even if the march had begun.
-       ``CTRL`` is kept.
+       ``CTRL`` and ``BIST_END`` are kept.
    * - ``fab_rst_n`` alone
-     - ``CTRL`` and the fabric sticky bits are cleared and ``ahb_irq`` falls.
+     - ``CTRL``, ``BIST_END`` and the other fabric sticky bits are cleared
+       and ``ahb_irq`` falls. A run under way sets no ``BIST_END`` when it
+       ends, since the slave's record of its ``BIST_START`` is cleared too.
        The datapath keeps running; with ``CAL`` now clear the core returns
        to correction mode at the next bin 0. A core access under way is
        abandoned: it may or may not have taken effect. ``CORE_READY`` is low
@@ -630,7 +682,17 @@ Where requests meet
      - the step is accepted and waits for the next bin 0; if the bin 0 of
        that cycle leaves calibration mode, the step is cancelled
    * - a sticky bit set and cleared in the same cycle
-     - the bit stays set
+     - the bit stays set, and ``ahb_irq`` follows it while its enable is set
+   * - an interrupt source set in the cycle that its enable is cleared
+     - ``ahb_irq`` stays low; the bit stays set and raises ``ahb_irq`` when
+       the enable is set again
+   * - ``BIST_START`` while ``BIST_END`` is set
+     - the run starts and ``BIST_END`` stays set, so with ``IRQ_BIST`` set
+       ``ahb_irq`` stays high; a host that waits for the run's end clears
+       ``BIST_END`` before the command
+   * - ``fab_rst_n`` during an MBIST run
+     - the march goes on and ends with ``BIST_DONE``; neither ``BIST_END``
+       nor ``BIST_ABORTED`` is set
 
 Clock gating
 ------------
