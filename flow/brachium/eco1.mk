@@ -33,3 +33,27 @@ $(ECO1)/synth.v: $(ECO1)/synth.inputs
 		clocks "core_clk fab_clk scan_clk" resets "core_rst_n fab_rst_n" \
 		constants "$(TOP_HELD_INPUTS)") 2>&1 | tee $(ECO1)/synth.log
 	$(CONNECT_TEST_ENABLE) $(ECO1)/synth.v test_mode
+
+# the ECO stage on the routed top, then fill, GDS and final reports
+.PHONY: eco1-brachium gds-brachium-eco1
+
+eco1-brachium: $(ECO1)/eco1.odb
+
+$(ECO1)/eco1.inputs: $(TOP)/final.odb $(TOP)/final.spef $(ECO1)/synth.v $(TOP_SDC) $(TOP_LAYOUT) \
+		flow/brachium/eco1.tcl FORCE
+	$(call hash_with_partition,$(PARTITION_VIEWS))
+
+$(ECO1)/eco1.odb $(ECO1)/eco1.def &: $(ECO1)/eco1.inputs
+	$(PNR) flow/brachium/eco1.tcl 2>&1 | tee $(ECO1)/eco1.log
+
+gds-brachium-eco1: $(ECO1)/final.gds $(ECO1)/final.png
+
+$(ECO1)/final.inputs: $(ECO1)/eco1.odb $(TOP_SDC) $(TOP_LAYOUT) flow/brachium/eco1_finish.tcl \
+		flow/common/stream.py FORCE
+	$(call hash_with_partition,$(PARTITION_VIEWS) $(CORR)/final.gds)
+
+$(ECO1)/final.odb $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/final.gds &: $(ECO1)/final.inputs
+	$(PNR) flow/brachium/eco1_finish.tcl 2>&1 | tee $(ECO1)/final.log
+
+$(ECO1)/final.png: $(ECO1)/final.def flow/brachium/eco1_image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/brachium/eco1_image.tcl 2>&1 | tee $(ECO1)/image.log
