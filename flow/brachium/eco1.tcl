@@ -83,7 +83,6 @@ set cal_restart "$slave.cal_restart\$_DFF_PN0_"
 set done_seen "$slave.done_seen\$_DFF_PN0_"
 set ready_seen "$slave.ready_seen\$_DFF_PN0_"
 set state0 "$slave.state\[0\]\$_DFFE_PN0P_"
-set state1 "$slave.state\[1\]\$_DFFE_PN0P_"
 proc hrdata {bit} {
   return "$::slave.hrdata\[$bit\]\$_DFFE_PN0P_"
 }
@@ -95,9 +94,13 @@ set nets [dict create \
   hwdata3 [input_net {ahb_hwdata[3]}] \
   hwdata4 [input_net {ahb_hwdata[4]}] \
   hwdata12 [input_net {ahb_hwdata[12]}] \
-  haddr2 [input_net {ahb_haddr[2]}] \
-  haddr3 [input_net {ahb_haddr[3]}] \
-  haddr4 [input_net {ahb_haddr[4]}] \
+  hsel [input_net ahb_hsel] \
+  hready [input_net ahb_hready] \
+  htrans1 [input_net {ahb_htrans[1]}] \
+  hwrite [input_net ahb_hwrite] \
+  hsize0 [input_net {ahb_hsize[0]}] \
+  hsize1 [input_net {ahb_hsize[1]}] \
+  hsize2 [input_net {ahb_hsize[2]}] \
   ctrl2 [pin_net $ctrl2 Q] \
   write_ctrl [pin_net $write_ctrl Q] \
   write_clear [pin_net $write_clear Q] \
@@ -108,7 +111,6 @@ set nets [dict create \
   ready_seen [pin_net $ready_seen Q] \
   core_ready [pin_net $ready_seen D] \
   state0 [pin_net $state0 Q] \
-  state1 [pin_net $state1 Q] \
   bist_done [pin_net [status_sync 6] Q] \
   seq_err [pin_net [status_sync 7] Q] \
   overrun [pin_net [status_sync 8] Q] \
@@ -118,6 +120,10 @@ set nets [dict create \
   irq_old [pin_net $irq D] \
   ctrl_clock [pin_net $ctrl2 CLK] \
   chain_next [pin_net $write_ctrl SCD]]
+
+for {set bit 0} {$bit < 16} {incr bit} {
+  dict set nets haddr$bit [input_net "ahb_haddr\[$bit\]"]
+}
 
 # The CTRL bits join CTRL's leaf of the gated slave clock below its write
 # enable's gate; BIST_END joins the ungated fabric clock's leaf nearest the
@@ -248,8 +254,9 @@ proc place_on_fill {inst anchors} {
   set row [dict get $::fill_rows $y]
   set orient [[lindex [lindex $row $first] 2] getOrient]
   foreach entry [lrange $row $first $last] {
-    set fill [lindex $entry 2]
-    lappend ::removed_fill [list [$fill getName] [[$fill getMaster] getName] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+    lassign $entry fill_x fill_width fill
+    lappend ::removed_fill [list [$fill getName] [[$fill getMaster] getName] [expr {$fill_x / double($::dbu)}] \
+      [expr {$y / double($::dbu)}]]
     odb::dbInst_destroy $fill
   }
   dict set ::fill_rows $y [lreplace $row $first $last]
@@ -273,11 +280,12 @@ proc new_net {key} {
   return $net
 }
 
-# connections are {pin key}; a key without a net yet names this cell's
-# output
+# Connections are {pin key}, and a key without a net yet names this cell's
+# output. Cells and nets are named apart, since a netlist keeps both in one
+# name space.
 proc add_cell {key master connections anchors {name ""}} {
   if {$name eq ""} {
-    set name eco1_$key
+    set name eco1_${key}_cell
   }
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   if {$inst eq "NULL"} {
@@ -321,19 +329,30 @@ add_cell ctrl3 sg13g2_sdfrbpq_1 [list D hwdata3 CLK ctrl_clock RESET_B reset SCE
 add_cell ctrl4 sg13g2_sdfrbpq_1 [list D hwdata4 CLK ctrl_clock RESET_B reset SCE scan_enable SCD ctrl3 Q ctrl4] \
   [list $ctrl2 $ctrl3] $ctrl4
 
-# read-back of CTRL: the value after this edge, as for bits 2:0
-add_cell ctrl_next3 sg13g2_mux2_1 {A0 ctrl3 A1 hwdata3 S write_ctrl X ctrl_next3} \
+# Read-back of CTRL gives the value after this edge, as for bits 2:0. The
+# write strobe already drives seven gates, so the two selects take a copy.
+add_cell write_ctrl_copy sg13g2_buf_1 {A write_ctrl X write_ctrl_copy} [list $write_ctrl]
+add_cell ctrl_next3 sg13g2_mux2_1 {A0 ctrl3 A1 hwdata3 S write_ctrl_copy X ctrl_next3} \
   [list $ctrl3 [hrdata 3]]
-add_cell ctrl_next4 sg13g2_mux2_1 {A0 ctrl4 A1 hwdata4 S write_ctrl X ctrl_next4} \
+add_cell ctrl_next4 sg13g2_mux2_1 {A0 ctrl4 A1 hwdata4 S write_ctrl_copy X ctrl_next4} \
   [list $ctrl4 [hrdata 4]]
 
-# register selects of a read: the read data register loads read data outside
-# the core state, and the index picks CTRL or STATUS
-add_cell core_state sg13g2_and2_1 {A state1 B state0 X core_state} [list $state0 $state1]
-add_cell select_ctrl sg13g2_nor4_1 {A haddr4 B haddr3 C haddr2 D core_state Y select_ctrl} \
-  [list [hrdata 3] [hrdata 4] $state0]
-add_cell select_low sg13g2_nor3_1 {A haddr4 B haddr3 C core_state Y select_low} [list [hrdata 12] $state0]
-add_cell select_status sg13g2_and2_1 {A select_low B haddr2 X select_status} [list [hrdata 12]]
+# Register selects of a read. The read data register holds its value on
+# every edge of its clock that loads nothing, so a select is the whole
+# condition under which it loads a register read: an accepted word read of
+# address 0 (CTRL) or 4 (STATUS) while no core access is under way.
+add_cell address_high sg13g2_nor4_1 {A haddr15 B haddr14 C haddr13 D haddr12 Y address_high} [list [hrdata 3]]
+add_cell address_upper sg13g2_nor4_1 {A haddr11 B haddr10 C haddr9 D haddr8 Y address_upper} [list [hrdata 3]]
+add_cell address_lower sg13g2_nor4_1 {A haddr7 B haddr6 C haddr5 D haddr4 Y address_lower} [list [hrdata 4]]
+add_cell address_low sg13g2_nor3_1 {A haddr3 B haddr1 C haddr0 Y address_low} [list [hrdata 4]]
+add_cell address_zero sg13g2_and4_1 {A address_high B address_upper C address_lower D address_low X address_zero} \
+  [list [hrdata 3] [hrdata 4]]
+add_cell transfer sg13g2_and4_1 {A hsel B hready C htrans1 D hsize1 X transfer} [list $state0 [hrdata 3]]
+add_cell word_read sg13g2_nor4_1 {A hwrite B state0 C hsize2 D hsize0 Y word_read} [list $state0 [hrdata 3]]
+add_cell register_read sg13g2_and3_1 {A address_zero B transfer C word_read X register_read} \
+  [list [hrdata 3] [hrdata 12]]
+add_cell select_ctrl sg13g2_nor2b_1 {A haddr2 B_N register_read Y select_ctrl} [list [hrdata 3] [hrdata 4]]
+add_cell select_status sg13g2_and2_1 {A register_read B haddr2 X select_status} [list [hrdata 12]]
 
 # BIST_END: set when BIST_DONE rises after an answered BIST_START and no
 # core reset comes with it, cleared by CLEAR bit 12
