@@ -415,6 +415,53 @@ covers each row is named in the test plan (``doc/verification.rst``).
        widened window, a narrowed window and the hold gate's enable held
        high (``doc/verification.rst``); sign-off mutants at both levels
 
+   * - E1
+     - With ``BIST_ABORTED`` and ``CAL_RESTART`` on the slave's gated
+       clock, which opens only for an address phase or a busy slave, a
+       core reset during MBIST or calibration with the bus idle would set
+       neither bit, and a host waiting for ``ahb_irq`` would never wake.
+       Release 1.5's RTL has both bits, the record of an answered
+       ``BIST_START`` and the copy of ``BIST_DONE`` on the ungated fabric
+       clock, so the case does not fail there, but the plan did not say so.
+     - serious as reported, not a fault of release 1.5
+     - The plan names each new register's clock: ``BIST_END`` and the
+       ``ahb_irq`` register on the ungated fabric clock with the other
+       status registers, the new ``CTRL`` bits on the gated clock with
+       ``CTRL``.
+     - ECO bench runs ``irq`` and ``irq_reset``, with ``ahb_hsel`` low from
+       the command until ``ahb_irq`` rises, on the patched RTL and the ECO
+       netlist (sign-off ``bench`` and ``gatesim`` at ``brachium-eco1``)
+   * - E2
+     - With ``IRQ_BIST`` following the level ``BIST_DONE``, which only a
+       ``BIST_START`` clears, a host that masked ``IRQ_BIST`` after its boot
+       march and sets it again before a later ``BIST_START`` gets
+       ``ahb_irq`` at once from the old run, reads ``BIST_DONE`` high and
+       takes a march that has not run as finished.
+     - serious
+     - ``IRQ_BIST`` follows a new fabric sticky bit ``STATUS.BIST_END``, set
+       when a run whose ``BIST_START`` was answered OKAY ends, cleared by
+       ``CLEAR`` bit 12 and by ``fab_rst_n``, or ``BIST_ABORTED``.
+       ``BIST_DONE`` is no source.
+     - ECO bench run with two marches, ``IRQ_BIST`` set before the second
+       ``BIST_START`` and again in the transfer after it, and no interrupt
+       before the second run ends
+   * - E3
+     - With the ``[frozen]`` table inside the top's own configuration and
+       the ECO's bounds only reported, an ECO that adds 41 cells or moves a
+       start cell still gets SIGNOFF PASS. Stitching the new flops into a
+       chain also moves the scan input of the flop that follows them, which
+       the list of moved connections left out.
+     - minor
+     - The ECO has its own sign-off configuration at each grade with the
+       top's limits, a ``[frozen]`` table and goals (at most 40 cells
+       added, none moved, none removed but the listed fill). The RTL and
+       bench changes are patches in ``eco/``, and the released sources
+       rebuild release 1.5's top as the start. The moved connections
+       include the chain's scan input.
+     - ``make signoff`` with SIGNOFF PASS at ``brachium-eco1`` and
+       ``brachium-eco1-140``, each goal with its figure in the report; the
+       start's final DEF byte for byte release 1.5's (``runs/026``)
+
 Rows S1 to S3 were found later by reading the plan, and the interface
 specification (``doc/interface.rst``) settles them. Rows L1 to L4 come from
 the review of the change to three lanes, which the first synthesis called
@@ -428,4 +475,6 @@ runs ``020`` (release 1.3's layout timed at 140 MHz), ``021`` (closing the
 grade) and ``022`` (release 1.4). Rows K1 to K5 come from the review of the
 partition's register clock gating for release 1.5, with the runs ``023``
 (release 1.4's power split), ``024`` (the gated partition's layout and
-sign-off) and ``025`` (release 1.5).
+sign-off) and ``025`` (release 1.5). Rows E1 to E3 come from the review of the
+interrupt change of release 1.6, taken as the ECO ``eco1`` on release 1.5's
+routed top (``runs/026``).
