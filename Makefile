@@ -184,7 +184,8 @@ checks:
 	@mv $(BUILD)/checks/status.txt.new $(BUILD)/checks/status.txt
 
 # small copies of the layout pictures for runs/ and the README
-RUNS_PICTURES = $(wildcard $(CORR)/place.png $(CORR)/final.png $(TOP)/place.png $(TOP)/final.png)
+RUNS_PICTURES = $(wildcard $(CORR)/place.png $(CORR)/final.png $(TOP)/place.png $(TOP)/final.png \
+	$(BUILD)/brachium-eco1/final.png $(BUILD)/brachium-eco1/final_slave.png)
 
 .PHONY: runs-pictures
 runs-pictures:
