@@ -126,8 +126,9 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 
 # The CTRL bits join CTRL's leaf of the gated slave clock below its write
-# enable's gate; BIST_END joins the ungated fabric clock's leaf nearest the
-# slave's status registers that has room under the fanout limit.
+# enable's gate. BIST_END joins the leaf of the ungated fabric clock nearest
+# the slave's status registers that has room under the fanout limit and
+# drives registers alone.
 proc sinks_of {net} {
   set sinks 0
   foreach iterm [$net getITerms] {
@@ -138,6 +139,18 @@ proc sinks_of {net} {
   return $sinks
 }
 
+# A leaf that also drives further buffers of the tree would slow the
+# registers below them, among them the fabric synchronizers whose shift hold
+# is the top's thinnest.
+proc drives_tree {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc nearest_leaf {clock_net x y room} {
   set best ""
   regexp {^clknet_(?:leaf_)?\d+_(.*)$} [$clock_net getName] -> root_name
@@ -145,7 +158,7 @@ proc nearest_leaf {clock_net x y room} {
     if {![string match "clknet_leaf_*_$root_name" [$net getName]]} {
       continue
     }
-    if {[sinks_of $net] + $room > $::max_fanout} {
+    if {[sinks_of $net] + $room > $::max_fanout || [drives_tree $net]} {
       continue
     }
     lassign [[driver_of $net] getLocation] driver_x driver_y
