@@ -11,6 +11,14 @@ synth = "build/brachium-eco1/synth.v"
 def = "build/brachium-eco1/final.def"
 gds = "build/brachium-eco1/final.gds"
 
+# cases of the clock gating change that the release-1.0 bench leaves out,
+# with the new bits of CTRL and STATUS
+[[extra_bench]]
+top = "brachium_gating_tb"
+files = ["model/brachium_model.sv", "tb/sram_fault_pkg.sv", "build/eco1/tests/brachium_gating_tb.sv"]
+plusargs = ["+test=gaps +seed=11", "+test=ahb +seed=12", "+test=dump_read +seed=13", "+test=mbist_after_dump +seed=14"]
+
+
 [frozen]
 start = "build/brachium/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]

@@ -13,3 +13,9 @@ include = ["$power_case", "signoff/brachium.common.toml"]
 synth = "build/brachium/synth.v"
 def = "build/brachium/final.def"
 gds = "build/brachium/final.gds"
+
+# cases of the clock gating change that the release-1.0 bench leaves out
+[[extra_bench]]
+top = "brachium_gating_tb"
+files = ["model/brachium_model.sv", "tb/sram_fault_pkg.sv", "tests/brachium_gating_tb.sv"]
+plusargs = ["+test=gaps +seed=11", "+test=ahb +seed=12", "+test=dump_read +seed=13", "+test=mbist_after_dump +seed=14"]

@@ -16,12 +16,6 @@ output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# cases of the clock gating change that the release-1.0 bench leaves out
-[[extra_bench]]
-top = "brachium_gating_tb"
-files = ["model/brachium_model.sv", "tb/sram_fault_pkg.sv", "tests/brachium_gating_tb.sv"]
-plusargs = ["+test=gaps +seed=11", "+test=ahb +seed=12", "+test=dump_read +seed=13", "+test=mbist_after_dump +seed=14"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = "tb/sram/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"

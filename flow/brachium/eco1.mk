@@ -2,22 +2,24 @@
 # are, and the patches in eco/ are applied to a copy of the files they touch
 ECO1 = $(BUILD)/brachium-eco1
 ECO1_SOURCES = $(BUILD)/eco1
-ECO1_PATCHES = eco/ahb_slave.patch eco/bench.patch
-ECO1_PATCHED = $(ECO1_SOURCES)/rtl/top/ahb_slave.v $(ECO1_SOURCES)/tb/brachium_tb.sv
+ECO1_PATCHES = eco/ahb_slave.patch eco/bench.patch eco/gating_bench.patch
+ECO1_PATCHED = $(ECO1_SOURCES)/rtl/top/ahb_slave.v $(ECO1_SOURCES)/tb/brachium_tb.sv \
+	$(ECO1_SOURCES)/tests/brachium_gating_tb.sv
 ECO1_RTL = $(filter-out rtl/top/ahb_slave.v,$(TOP_RTL)) $(ECO1_SOURCES)/rtl/top/ahb_slave.v
 
 .PHONY: eco1-sources synth-brachium-eco1
 
 eco1-sources: $(ECO1_PATCHED)
 
-$(ECO1_SOURCES)/sources.inputs: $(ECO1_PATCHES) rtl/top/ahb_slave.v tb/brachium_tb.sv FORCE
+$(ECO1_SOURCES)/sources.inputs: $(ECO1_PATCHES) rtl/top/ahb_slave.v tb/brachium_tb.sv tests/brachium_gating_tb.sv FORCE
 	$(hash_inputs)
 
 $(ECO1_PATCHED) &: $(ECO1_SOURCES)/sources.inputs
-	rm -rf $(ECO1_SOURCES)/rtl $(ECO1_SOURCES)/tb
-	mkdir -p $(ECO1_SOURCES)/rtl/top $(ECO1_SOURCES)/tb
+	rm -rf $(ECO1_SOURCES)/rtl $(ECO1_SOURCES)/tb $(ECO1_SOURCES)/tests
+	mkdir -p $(ECO1_SOURCES)/rtl/top $(ECO1_SOURCES)/tb $(ECO1_SOURCES)/tests
 	cp rtl/top/ahb_slave.v $(ECO1_SOURCES)/rtl/top/
 	cp tb/brachium_tb.sv $(ECO1_SOURCES)/tb/
+	cp tests/brachium_gating_tb.sv $(ECO1_SOURCES)/tests/
 	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SOURCES) < $$patch || exit 1; done
 
 # the patched RTL synthesized as the top is, the reference netlist of the
