@@ -926,6 +926,159 @@ When flat timing fails at a grade, ``make handoff`` still writes its
 reports and the manifest, which lists the verdict of every scene, and then
 fails.
 
+Release figures
+---------------
+
+The figures below are release 1.5's that the README's targets leave out,
+from its release run (``runs/025``, commit 87e5f0e), whose sign-off figures
+equal those of its record run (``runs/024``). The macro capture row is the
+record run's own. Every limit holds at both grades unless its row names
+one. A dash marks a figure that is not taken at that grade, and "as at 120
+MHz" a figure of the layout, which both grades share. Slacks are in ns,
+setup at slow (1.08 V, 125 C) and hold at fast (1.32 V, -40 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 120 MHz
+     - 140 MHz
+     - Run
+   * - partition power at the 120 MHz workload, at most 27.27 mW (15% under
+       release 1.4's 32.08 mW)
+     - 25.65 mW (1.4: 32.08)
+     - 29.83 mW, reported (1.4: 37.35)
+     - ``runs/025``, sign-off ``power``
+   * - block power at the workload, at most release 1.4's 136.82 mW at
+       120 MHz, reported at 140 MHz
+     - 111.25 mW
+     - 129.31 mW
+     - ``runs/025``, sign-off ``power``
+   * - case power in at-speed MBIST and in calibration with its dump, no
+       higher than release 1.4's at either level
+     - partition 23.21 and 36.09 mW, block 136.01 and 201.01 mW
+     - partition 27.07 and 42.64 mW, block 158.58 and 236.70 mW
+     - ``runs/025``, ``make ir-case-runs``
+   * - clock gate enables, setup at slow (flat), slack >= 0
+     - +1.686 (``in_valid``'s gate)
+     - +0.496 (``in_valid``'s gate, +2.049 at fast)
+     - ``runs/025``, ``make check-flat-timing``
+   * - clock gate enables, hold at fast (flat), slack >= 0
+     - +0.177
+     - as at 120 MHz
+     - ``runs/025``, ``make check-flat-timing``
+   * - the partition's 17 gate enables, setup at slow and hold at fast,
+       slack >= 0
+     - +4.467, +0.447
+     - +3.277, +0.447
+     - ``runs/025``, ``make gate-enables``
+   * - macro read capture at 7.143 ns, reported, and write and BIST setup
+       at slow, at least 0.3 ns
+     - -
+     - read +0.625 or more, write +1.313, BIST +1.959
+     - ``runs/024``, flat timing and the tree step's macro report
+   * - partition outputs' earliest change at fast (flat), no earlier than
+       0.05 ns after the mean clock
+     - 0.115 ns (``func``), 0.120 ns (``shift``)
+     - as at 120 MHz
+     - ``runs/025``, ``make check-flat-timing``
+   * - partition clock pin to its latest sink, at most 2.31 ns
+     - 2.081 ns
+     - as at 120 MHz
+     - ``runs/025``, ``make check-insertion``
+   * - the top's own standard-cell idle power, at most 3.0 mW (release 1.1)
+     - 2.58 mW
+     - -
+     - ``runs/025``, ``make check-idle-power``
+   * - partition standard-cell area, at most 304,257 um2
+     - 298,844 um2
+     - as at 120 MHz
+     - ``runs/025``, sign-off
+   * - partition hold buffers, at most 700
+     - 228
+     - as at 120 MHz
+     - ``runs/025``, ``make hold-census``
+   * - top hold buffers, at most 188
+     - 76
+     - as at 120 MHz
+     - ``runs/025``, ``make hold-census``
+   * - static IR drop of the partition in the workload, MBIST and
+       calibration, at most 1.5% on each rail
+     - 0.107% or less
+     - 0.126% or less
+     - ``runs/025``, ``make check-ir-split``
+   * - static IR drop of the top in the workload, MBIST and calibration, at
+       most 1.5% on each rail
+     - 0.274% or less (VDD in MBIST)
+     - 0.320% or less (VDD in MBIST)
+     - ``runs/025``, ``make check-ir-split``
+
+Make targets
+------------
+
+``make signoff`` and ``make test`` are described in the README. The IHP
+SG13G2 kit and the OpenROAD flow platform are read where the machine
+installs them (``$PDK_ROOT``, ``$FLOW_HOME``). The other targets are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it builds
+   * - ``synth-corr``, ``synth-brachium``
+     - synthesized netlists
+   * - ``place-corr``, ``place-brachium``
+     - floorplan, scan, power grid and placement, with a scan map of each
+       level
+   * - ``gds-corr``, ``gds-brachium``
+     - clock tree, routing, the hold ECO on the extracted routed layout,
+       fill and GDS
+   * - ``views-corr-final``
+     - the routed partition's LEF and Liberty, which the top reads
+   * - ``eco1-sources``
+     - copies of the AHB slave and the bench in ``build/eco1`` with the
+       patches of ``eco/`` applied
+   * - ``synth-brachium-eco1``
+     - the patched RTL synthesized with the top's settings, the ECO's
+       reference netlist
+   * - ``eco1-brachium``, ``gds-brachium-eco1``
+     - the ECO stage on release 1.5's routed top, then fill, GDS, final
+       views and a picture (``build/brachium-eco1``)
+   * - ``handoff``
+     - ``build/handoff/``: GDS, LEF, Liberty, netlists and SPEF of both
+       levels, SDC of both levels for each speed grade and mode at slow and
+       fast with the budgets' reference registers that sign-off resolved,
+       the flat netlist, full flat timing reports of both grades, the BIST
+       and scan maps, and a manifest of every file with the stage and
+       commit that made it (see Hand-off), and ``handoff-sdc-selftest``
+       shows its register check failing on a bad input
+   * - ``check-floorplan``, ``check-macro-paths``, ``check-insertion``,
+       ``check-flat-timing``, ``check-ir-split``, ``check-scan-shift``,
+       ``check-xprop``, ``check-clock-groups``, ``check-idle-power``,
+       ``check-gds-tree``, ``antenna-strict``
+     - the project's own checks of the targets that sign-off does not
+       measure; each has a ``-selftest`` that shows it failing on a bad
+       input
+   * - ``idle-power-runs``, ``ir-case-runs``
+     - the sign-off power runs at idle that ``check-idle-power`` compares,
+       and the power and IR runs in at-speed MBIST and calibration with its
+       dump that ``check-ir-split`` judges with the workload's, at both
+       grades
+   * - ``bist-map``, ``scan-map``
+     - the macro behind every ``BIST_FAIL`` bit, and all 16 chains at the
+       top's ports, from the routed netlists
+   * - ``lanes``
+     - the partition at two and at three lanes, for the count
+   * - ``power-split``, ``gate-enables``
+     - the partition's power by unit, class and clock group from the
+       sign-off power runs, and each partition clock gate's worst enable
+       slack at both grades (both need the partition's sign-off runs)
+   * - ``hold-census``, ``hold-causes``, ``parasitic-gap``
+     - hold buffers of each level's routed layout by chain end, the
+       partition's register ``D`` chains by cause, and the gap between each
+       repair's parasitic estimate and sign-off's extraction (the last two
+       need the partition's sign-off run)
+
 Known limits
 ------------
 
