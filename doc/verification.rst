@@ -319,6 +319,71 @@ with an error. A watchdog ends a run that does not finish in its time.
 The runs and their seeds are listed in the design description
 (``design.json``).
 
+ECO eco1
+~~~~~~~~
+
+The ECO's bench is the released bench with ``eco/bench.patch`` applied, and
+its design description is ``designs/brachium-eco1.json``. The patch changes
+only what the new bits need: the ``CTRL`` mirror holds bits 4:0 (writes
+keep random values in bits 31:5), the read-back of ``CTRL`` and ``STATUS``
+expects the new bits and zero above them, ``BIST_END`` is kept as a fabric
+sticky bit armed by a ``BIST_START`` answered OKAY, and the ``ahb_irq``
+check computes the three terms, with each enable exact to the fabric cycle
+and each core source within its synchronizer's window. Every released run
+and check stays, and two runs are added. ``eco/gating_bench.patch`` widens
+the gating bench's ``CTRL`` mirror to five bits in the same way and reads
+``STATUS`` as zero above bit 12. Without it three of its four runs fail on
+the patched slave, which now reads back bits 3 and 4 of its random writes
+and sets bit 12 after a march.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 37 30 20
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``irq``
+     - Each of the six sources alone under all eight sets of the three
+       enables, then all six together, cleared one at a time. Each
+       interrupt ended once by its enable and once by its source. A run's
+       end, a core reset in MBIST, a dropped bin, a refused grid step and a
+       core reset in calibration, each with ``ahb_hsel`` low from the
+       command until ``ahb_irq`` rises. Two marches with ``IRQ_BIST`` set
+       before the second ``BIST_START`` and again in the transfer right
+       after it, ``BIST_END`` of the first run cleared.
+     - ``ahb_irq`` in every fabric cycle against its three terms,
+       ``STATUS`` and ``CTRL`` read back, no interrupt before the second
+       run ends.
+     - Interrupt, E1, E2
+   * - ``irq_reset``
+     - ``fab_rst_n`` alone with ``DUMP_FULL`` set and again during a march
+       with ``BIST_END`` set, ``core_rst_n`` alone in mid-traffic in
+       correction and in calibration with interrupts enabled, each reset
+       followed by an access in the first cycle after it ends.
+     - ``CTRL``, ``BIST_END`` and ``ahb_irq`` cleared by ``fab_rst_n``, no
+       ``BIST_END`` from the run under way, ``CTRL`` and ``BIST_END`` kept
+       by ``core_rst_n``, the first access answered OKAY.
+     - Resets, Interrupt
+
+The new checks were seen to fail on broken copies of the patched slave,
+built and run outside the repository: 19 of 21 copies failed the bench.
+Among them were ``IRQ_ERR`` without ``CAL_RESTART``, ``OVERRUN`` or
+``SEQ_ERR``, ``IRQ_BIST`` without ``BIST_ABORTED``, ``BIST_END`` set by the
+level of ``BIST_DONE`` or without an answered ``BIST_START``, ``BIST_END``
+cleared by ``CLEAR`` bit 11 or by a core reset, the enables acting a cycle
+early, ``STATUS`` bit 12 read from the register instead of its next value,
+``CTRL`` bit 4 not read back, and the status registers on the gated clock.
+Two copies passed, and a probe in the slave showed that each behaves
+exactly as the design in every run: ``BIST_END`` set by the level of
+``BIST_DONE`` while armed (the synchronized ``BIST_DONE`` has always fallen
+before the answer arms the slave, one cycle later) and the set without its
+guard against a core reset in the same cycle (no run puts a core reset in
+the cycle of a ``BIST_DONE`` rise). Neither case is timed by any run, nor
+are a source set in the cycle that its enable is cleared and a bit set and
+cleared in one cycle.
+
 Gating cases
 ------------
 
