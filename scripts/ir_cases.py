@@ -6,11 +6,10 @@ import shlex
 import subprocess
 import sys
 import time
-import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from signoff_runs import GRADES, LEVELS, grade_period, other_runs
+from signoff_runs import GRADES, LEVELS, grade_period, level_sources, other_runs
 
 PROBE = Path(__file__).resolve().parent / "power_window/window_probe.sv"
 CLOCK_GATES = Path(__file__).resolve().parent / "scan_shift/clock_gate_cells.v"
@@ -31,10 +30,12 @@ def run_name(level, case):
     return level if case == "workload" else f"{level}_{case}"
 
 
+# the top's bench on its design file
 def bench_sources(cells):
-    design = json.loads(Path("design.json").read_text())
-    base = tomllib.loads(Path("signoff/brachium.base.toml").read_text())
-    models = [macro["model"] for macro in base.get("macro", []) if "model" in macro]
+    try:
+        _, design, models, _ = level_sources("brachium")
+    except (OSError, ValueError, KeyError) as error:
+        raise CaseError(f"no bench of brachium: {error}")
     sources = [cells, CLOCK_GATES, *design["files"], *models, *design["bench"]["files"], PROBE]
     for path in sources:
         if not Path(path).is_file():

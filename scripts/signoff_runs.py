@@ -1,3 +1,4 @@
+import json
 import os
 import subprocess
 import tomllib
@@ -28,3 +29,46 @@ def other_runs():
         if folder == here:
             running.append(word)
     return running
+
+
+# A level's configuration with every file it includes. Included files add up
+# as sign-off reads them: lists are joined and the first value of a key
+# stands. An include that names an entry of [vars] takes that entry's value.
+def config(path, values=None, seen=None):
+    path = Path(path)
+    seen = set() if seen is None else seen
+    if path in seen:
+        raise ValueError(f"{path} is included twice")
+    seen.add(path)
+    data = tomllib.loads(path.read_text())
+    values = {**data.get("vars", {}), **(values or {})}
+    includes = data.pop("include", [])
+    for name in [includes] if isinstance(includes, str) else includes:
+        for key, value in values.items():
+            name = name.replace(f"${key}", str(value))
+        if "$" in name:
+            raise ValueError(f"{path} includes {name}, which no entry of [vars] names")
+        merge(data, config(name, values, seen))
+    return data
+
+
+def merge(data, more):
+    for key, value in more.items():
+        if key not in data:
+            data[key] = value
+        elif isinstance(data[key], list) and isinstance(value, list):
+            data[key] = data[key] + value
+        elif isinstance(data[key], dict) and isinstance(value, dict):
+            merge(data[key], value)
+
+
+# the design file and the SRAM models that the level's benches read, and its
+# extra benches
+def level_sources(level):
+    path = Path(f"signoff/{level}.toml")
+    data = config(path)
+    if "design" not in data:
+        raise ValueError(f"{path} names no design file")
+    design = json.loads(Path(data["design"]).read_text())
+    models = [macro["model"] for macro in data.get("macro", []) if "model" in macro]
+    return data["design"], design, models, data.get("extra_bench", [])

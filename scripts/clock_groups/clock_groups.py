@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import re
 import shlex
 import subprocess
 import sys
 import time
-import tomllib
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+from signoff_runs import level_sources  # noqa: E402
 
 PROBE = Path(__file__).resolve().parent / "group_probe.sv"
 CLOCK_GATES = Path(__file__).resolve().parent.parent / "scan_shift/clock_gate_cells.v"
@@ -43,12 +44,10 @@ def plusargs_of(entries, test):
 
 
 def benches():
-    design = json.loads(Path("design.json").read_text())
-    base = tomllib.loads(Path("signoff/brachium.base.toml").read_text())
-    models = [macro["model"] for macro in base.get("macro", []) if "model" in macro]
-    gating = [bench for bench in base.get("extra_bench", []) if bench.get("top") == "brachium_gating_tb"]
+    _, design, models, extra_benches = level_sources("brachium")
+    gating = [bench for bench in extra_benches if bench.get("top") == "brachium_gating_tb"]
     if not gating:
-        raise CheckError("signoff/brachium.base.toml names no gating bench")
+        raise CheckError("signoff/brachium.toml names no gating bench")
     runs = []
     for test in LOCKED_TESTS:
         runs.append((test, design["bench"]["top"], design["bench"]["files"],
