@@ -462,6 +462,24 @@ proc layer_number {name} {
   return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
 }
 
+# layers of a routed net's segments, vias aside
+proc wire_layers {wire} {
+  set layers [dict create]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {![$shape isVia]} {
+        dict set layers [[$shape getTechLayer] getName] 1
+      }
+    }
+  }
+  return [dict keys $layers]
+}
+
 attempt layers {
   set misses {}
   set top [dict get $signal_top_layer $level]
@@ -489,9 +507,9 @@ attempt layers {
     if {$wire eq "NULL"} {
       continue
     }
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [layer_number [[$shape getTechLayer] getName]] > $top_number} {
-        lappend misses "[$net getName] routed on [[$shape getTechLayer] getName]"
+    foreach layer [wire_layers $wire] {
+      if {[layer_number $layer] > $top_number} {
+        lappend misses "[$net getName] routed on $layer"
         break
       }
     }

@@ -49,9 +49,10 @@ check-floorplan-corr: $(CORR)/place.odb
 		| tee $(CORR)/check_floorplan.log | grep -E '^(PASS|FAIL|corr:)'
 
 # The checker must fail on a settings file with a wide channel and a turned
-# partition, on the placed top with that partition turned, and on it with a
-# chain ending on a synchronizer. Each run's exit status is kept, so a
-# checker that can't run fails this target too.
+# partition, on the placed top with that partition turned, on it with a
+# chain ending on a synchronizer, and on the routed partition with a wire
+# above its signal layers. Each run's exit status is kept, so a checker that
+# can't run fails this target too.
 SELFTEST = $(TOP)/selftest
 
 check-floorplan-selftest: $(TOP)/place.odb
@@ -76,5 +77,13 @@ check-floorplan-selftest: $(TOP)/place.odb
 		test $$? -eq 1 || { echo "the checker passed a chain ending on a synchronizer"; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(SELFTEST)/synchronizer.log
 	@grep -q '^FAIL scan .*ends on the synchronizer stage' $(SELFTEST)/synchronizer.log
-	@! grep -q 'could not run' $(SELFTEST)/settings.log $(SELFTEST)/layout.log $(SELFTEST)/synchronizer.log
-	@echo "check-floorplan-selftest: the three bad cases failed, as they must"
+	@sed -E -f tests/cases/floorplan/high_wire.sed $(CORR)/final.def > $(SELFTEST)/high_wire.def
+	@! cmp -s $(CORR)/final.def $(SELFTEST)/high_wire.def
+	@CHECK_LEVEL=corr CHECK_DEF=$(SELFTEST)/high_wire.def \
+		openroad -no_init -exit scripts/check_floorplan.tcl > $(SELFTEST)/high_wire.log 2>&1; \
+		test $$? -eq 1 || { echo "the checker passed a wire above the partition's layers"; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(SELFTEST)/high_wire.log
+	@grep -q '^FAIL layers .*out_valid routed on TopMetal1' $(SELFTEST)/high_wire.log
+	@! grep -q 'could not run' $(SELFTEST)/settings.log $(SELFTEST)/layout.log $(SELFTEST)/synchronizer.log \
+		$(SELFTEST)/high_wire.log
+	@echo "check-floorplan-selftest: the four bad cases failed, as they must"
