@@ -7,6 +7,12 @@ BUILD = build
 CORR = $(BUILD)/corr
 TOP = $(BUILD)/brachium
 
+# The top level that the own checks, the maps, the case runs and the
+# hand-off judge: the release top, or the ECO top (TOP_LEVEL=brachium-eco1).
+# Sign-off runs of it are named after it at each grade.
+TOP_LEVEL = brachium
+TOP_LEVEL_BUILD = $(BUILD)/$(TOP_LEVEL)
+
 include tools/tools.mk
 
 CORR_RTL = $(sort $(wildcard rtl/common/*.v rtl/corr/*.v))
@@ -137,6 +143,12 @@ GRADES = 120 140
 signoff_run = $(if $(filter-out 120,$(2)),$(1)-$(2),$(1))
 SIGNOFF_LEVELS = $(foreach level,corr brachium,$(foreach grade,$(GRADES),$(call signoff_run,$(level),$(grade))))
 
+# the RTL that synthesis reads for each top level; the simulator reads the
+# level's design file, which names the same files with the partition's
+TOP_LEVEL_RTL = $(or $(RTL.$(TOP_LEVEL)),$(error no RTL is named for the top level $(TOP_LEVEL)))
+RTL.brachium = $(TOP_RTL)
+RTL.brachium-eco1 = $(ECO1_RTL)
+
 # both levels from their sources to GDS, the sign-off command on each at
 # every grade, then the project's own checks; every step runs, and the target
 # fails if any did. A check whose figures differ by grade runs every grade
@@ -208,9 +220,9 @@ FORCE:
 -include flow/brachium/rules.mk
 -include flow/corr/backend.mk
 -include flow/brachium/backend.mk
+-include flow/brachium/eco1.mk
 -include scripts/checks.mk
 -include scripts/gds_checks.mk
 -include scripts/maps.mk
 -include scripts/handoff.mk
 -include scripts/power.mk
--include flow/brachium/eco1.mk

@@ -8,14 +8,14 @@
 # no functional macro address, data or read-capture path through BIST logic,
 # on the latest netlist of each level
 MACRO_PATHS_CORR = $(lastword $(wildcard $(CORR)/synth.v $(CORR)/final.v))
-MACRO_PATHS_TOP = $(lastword $(wildcard $(TOP)/synth.v $(TOP)/final.v))
+MACRO_PATHS_TOP = $(lastword $(TOP_LEVEL_BUILD)/synth.v $(wildcard $(TOP_LEVEL_BUILD)/final.v))
 
 check-macro-paths: $(CORR)/synth.v $(TOP)/synth.v
 	@mkdir -p $(BUILD)/checks
 	CHECK_LEVEL=corr CHECK_NETLIST=$(MACRO_PATHS_CORR) openroad -no_init -exit scripts/macro_paths.tcl \
 		> $(BUILD)/checks/macro_paths_corr.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/checks/macro_paths_corr.log | tail -3; test $$status -eq 0
 	CHECK_LEVEL=brachium CHECK_NETLIST=$(MACRO_PATHS_TOP) CHECK_EXTRA_LEF=$(CORR)/corr.lef openroad -no_init -exit scripts/macro_paths.tcl \
-		> $(BUILD)/checks/macro_paths_brachium.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/checks/macro_paths_brachium.log | tail -3; test $$status -eq 0
+		> $(BUILD)/checks/macro_paths_$(TOP_LEVEL).log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/checks/macro_paths_$(TOP_LEVEL).log | tail -3; test $$status -eq 0
 
 # the check must fail on a BIST mux in front of an address pin and on logic
 # between read data and its capture flop
@@ -30,16 +30,16 @@ check-macro-paths-selftest:
 # hold buffers of each routed level by chain end: a figure for runs/, not a
 # check
 .PHONY: hold-census
-hold-census: $(CORR)/final.def $(TOP)/final.def
+hold-census: $(CORR)/final.def $(TOP_LEVEL_BUILD)/final.def
 	@mkdir -p $(BUILD)/checks
 	CENSUS_LEVEL=corr CENSUS_DEF=$(CORR)/final.def CENSUS_OUT=$(BUILD)/checks/hold_census_corr.txt \
 		$(CHECK_OPENROAD) scripts/hold_census.tcl > $(BUILD)/checks/hold_census_corr.log 2>&1 \
 		|| { tail -3 $(BUILD)/checks/hold_census_corr.log; exit 1; }
-	CENSUS_LEVEL=brachium CENSUS_DEF=$(TOP)/final.def CENSUS_CORR_LEF=$(CORR)/corr.lef \
-		CENSUS_OUT=$(BUILD)/checks/hold_census_brachium.txt \
-		$(CHECK_OPENROAD) scripts/hold_census.tcl > $(BUILD)/checks/hold_census_brachium.log 2>&1 \
-		|| { tail -3 $(BUILD)/checks/hold_census_brachium.log; exit 1; }
-	@cat $(BUILD)/checks/hold_census_corr.txt $(BUILD)/checks/hold_census_brachium.txt
+	CENSUS_LEVEL=brachium CENSUS_DEF=$(TOP_LEVEL_BUILD)/final.def CENSUS_CORR_LEF=$(CORR)/corr.lef \
+		CENSUS_OUT=$(BUILD)/checks/hold_census_$(TOP_LEVEL).txt \
+		$(CHECK_OPENROAD) scripts/hold_census.tcl > $(BUILD)/checks/hold_census_$(TOP_LEVEL).log 2>&1 \
+		|| { tail -3 $(BUILD)/checks/hold_census_$(TOP_LEVEL).log; exit 1; }
+	@cat $(BUILD)/checks/hold_census_corr.txt $(BUILD)/checks/hold_census_$(TOP_LEVEL).txt
 
 # hold slack of the routed partition under each parasitic estimate of the
 # flow against sign-off's extraction at the fast corner, which sets the

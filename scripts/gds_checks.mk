@@ -18,12 +18,12 @@ check-gds-tree:
 	@test -n "$(SRAM_GDS)" || { echo "no SRAM masters in the flow settings"; exit 1; }
 	-python3 scripts/gds_tree.py --threads $(GDS_TREE_THREADS) $(CORR)/final.gds $(SRAM_GDS) \
 		> $(GDS_TREE)/corr.log 2>&1
-	-python3 scripts/gds_tree.py --threads $(GDS_TREE_THREADS) $(TOP)/final.gds $(SRAM_GDS) $(CORR)/final.gds \
-		> $(GDS_TREE)/brachium.log 2>&1
-	@for level in corr brachium; do \
+	-python3 scripts/gds_tree.py --threads $(GDS_TREE_THREADS) $(TOP_LEVEL_BUILD)/final.gds $(SRAM_GDS) $(CORR)/final.gds \
+		> $(GDS_TREE)/$(TOP_LEVEL).log 2>&1
+	@for level in corr $(TOP_LEVEL); do \
 		echo "$$level: $$(tail -n 1 $(GDS_TREE)/$$level.log)"; \
 	done | tee $(GDS_TREE)/summary.txt
-	@grep -hE '^RM_|^corr ' $(GDS_TREE)/corr.log $(GDS_TREE)/brachium.log || true
+	@grep -hE '^RM_|^corr ' $(GDS_TREE)/corr.log $(GDS_TREE)/$(TOP_LEVEL).log || true
 	@test $$(grep -c 'gds tree: .* PASS$$' $(GDS_TREE)/summary.txt) -eq 2
 
 # three macros merged from a small DEF: the merge must pass, while a merge
@@ -66,7 +66,7 @@ check-gds-tree-selftest:
 # the top's GDS against the stricter antenna deck; one core, about 25 minutes
 .PHONY: antenna-strict antenna-strict-selftest
 antenna-strict:
-	scripts/antenna/strict_antenna.sh $(TOP)/final.gds brachium $(BUILD)/checks/antenna_strict
+	scripts/antenna/strict_antenna.sh $(TOP_LEVEL_BUILD)/final.gds brachium $(BUILD)/checks/antenna_strict
 
 # a gate under a long Metal1 wire with no diode must fail the check
 antenna-strict-selftest:

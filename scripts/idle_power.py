@@ -6,7 +6,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-from signoff_runs import GRADES, grade_period, other_runs
+from signoff_runs import grade_period, other_runs, top_grades
 
 LIMIT_PCT = 15.0
 PARTITION_COPIES = 4
@@ -125,11 +125,13 @@ def main():
     parser.add_argument("--reports", default=Path("build/signoff"), type=Path,
                         help="folder that holds NAME/, NAME_power/ and NAME_idle/ with report.json")
     parser.add_argument("--run", action="store_true", help="make the power runs that are missing, one at a time")
+    parser.add_argument("--top-level", default="brachium", help="the top judged with the partition")
     args = parser.parse_args()
+    grades = top_grades(args.top_level)
 
     levels = {}
     failures = []
-    for level in [level for pair in GRADES.values() for level in pair]:
+    for level in [level for pair in grades.values() for level in pair]:
         try:
             levels[level] = level_power(args.reports, level, args.run)
         except CheckError as error:
@@ -141,7 +143,7 @@ def main():
 
     # the chip of each grade: its top and the partition copies
     rows = []
-    for grade, (partition, top) in GRADES.items():
+    for grade, (partition, top) in grades.items():
         chip = "chip" if grade == "120" else f"chip-{grade}"
         if partition in levels:
             rows.append((partition, "one partition", levels[partition]["full"], levels[partition]["idle"], None))
@@ -155,27 +157,28 @@ def main():
             failures.append(f"{chip}: a level of the {grade} MHz grade is missing")
 
     print()
-    print(f"{'level':13} {'counted':26} {'full mW':>10} {'idle mW':>10} {'ratio':>7}")
+    width = max([13] + [len(row[0]) for row in rows])
+    print(f"{'level':{width}} {'counted':26} {'full mW':>10} {'idle mW':>10} {'ratio':>7}")
     judged = []
     for name, cells, full, idle, grade in rows:
         if full <= 0:
             failures.append(f"{name}: full-load standard-cell power is {full:.4g} mW")
-            print(f"{name:13} {cells:26} {full:10.4f} {idle:10.4f}     n/a")
+            print(f"{name:{width}} {cells:26} {full:10.4f} {idle:10.4f}     n/a")
             continue
         ratio = 100.0 * idle / full
         verdict = ""
         if grade:
             judged.append(ratio <= LIMIT_PCT)
             verdict = " PASS" if judged[-1] else " FAIL"
-        print(f"{name:13} {cells:26} {full:10.4f} {idle:10.4f} {ratio:6.1f}%{verdict}")
+        print(f"{name:{width}} {cells:26} {full:10.4f} {idle:10.4f} {ratio:6.1f}%{verdict}")
 
     for failure in failures:
         print(f"could not measure {failure}")
-    if len(judged) != len(GRADES) or not all(judged) or failures:
+    if len(judged) != len(grades) or not all(judged) or failures:
         print(f"idle power FAIL: the chip's standard cells at idle must take at most {LIMIT_PCT:g}% of full load "
               f"at every grade")
         return 1
-    print(f"idle power PASS: at most {LIMIT_PCT:g}% of full load at {' and '.join(GRADES)} MHz")
+    print(f"idle power PASS: at most {LIMIT_PCT:g}% of full load at {' and '.join(grades)} MHz")
     return 0
 
 

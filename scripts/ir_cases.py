@@ -9,7 +9,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from signoff_runs import GRADES, LEVELS, grade_period, level_sources, other_runs
+from signoff_runs import grade_period, level_sources, other_runs, top_grades, top_levels
 
 PROBE = Path(__file__).resolve().parent / "power_window/window_probe.sv"
 CLOCK_GATES = Path(__file__).resolve().parent / "scan_shift/clock_gate_cells.v"
@@ -30,12 +30,12 @@ def run_name(level, case):
     return level if case == "workload" else f"{level}_{case}"
 
 
-# the top's bench on its design file
-def bench_sources(cells):
+# the top level's bench on its design file
+def bench_sources(cells, top_level="brachium"):
     try:
-        _, design, models, _ = level_sources("brachium")
+        _, design, models, _ = level_sources(top_level)
     except (OSError, ValueError, KeyError) as error:
-        raise CaseError(f"no bench of brachium: {error}")
+        raise CaseError(f"no bench of {top_level}: {error}")
     sources = [cells, CLOCK_GATES, *design["files"], *models, *design["bench"]["files"], PROBE]
     for path in sources:
         if not Path(path).is_file():
@@ -43,8 +43,8 @@ def bench_sources(cells):
     return design["bench"]["top"], sources
 
 
-def find_window(simulator, cells, run, event, period, work):
-    top, sources = bench_sources(cells)
+def find_window(simulator, cells, top_level, run, event, period, work):
+    top, sources = bench_sources(cells, top_level)
     work.mkdir(parents=True, exist_ok=True)
     (work / "files.f").write_text("".join(f"{path}\n" for path in sources))
     plusargs = [f"+{word}" for word in run.split(",")] + [f"+period_ns={period:g}"]
@@ -102,11 +102,13 @@ def signoff_run(level, run, case_file, out, cores):
 
 
 def grade_runs(grade, windows, args):
-    partition, top = GRADES[grade]
+    partition, top = top_grades(args.top_level)[grade]
     results = {}
     for level in (partition, top):
         for case, (run, event) in CASES.items():
             name = run_name(level, case)
+            if args.runs and name not in args.runs:
+                continue
             try:
                 start, end, more, count = windows[grade, case]
                 text = (f"the first {event} of {run} at {grade_period(level):g} ns, of {count}: "
@@ -132,26 +134,34 @@ def main():
     parser.add_argument("--reports", default=Path("build/signoff"), type=Path)
     parser.add_argument("--jobs", default=2, type=int, help="grades run side by side")
     parser.add_argument("--cores", default=2, type=int, help="cores of each sign-off run")
+    parser.add_argument("--top-level", default="brachium", help="the top whose case runs are made, with the partition's")
+    parser.add_argument("--runs", nargs="+", help="only these case runs (corr_mbist, brachium-140_calib)")
     args = parser.parse_args()
+    grades = top_grades(args.top_level)
+    known = [run_name(level, case) for level in top_levels(args.top_level) for case in CASES]
+    unknown = sorted(set(args.runs or []) - set(known))
+    if unknown:
+        print(f"no case run named {', '.join(unknown)}; the case runs are {', '.join(known)}")
+        return 1
 
     running = other_runs()
     if running:
         print(f"another sign-off run is going in this folder (process {' '.join(running)}), so none is started")
         return 1
-    missing = [level for level in LEVELS if not (args.reports / level / "report.json").is_file()]
+    missing = [level for level in top_levels(args.top_level) if not (args.reports / level / "report.json").is_file()]
     if missing:
         print(f"the levels' own runs come first: no report for {', '.join(missing)}")
         return 1
 
     windows = {}
-    for grade, (partition, top) in GRADES.items():
+    for grade, (partition, top) in grades.items():
         period = grade_period(partition)
         if grade_period(top) != period:
             print(f"FAIL {partition} and {top} give different periods")
             return 1
         for case, (run, event) in CASES.items():
             try:
-                windows[grade, case] = find_window(args.simulator, args.cells, run, event, period,
+                windows[grade, case] = find_window(args.simulator, args.cells, args.top_level, run, event, period,
                                                    args.reports / "ir_cases" / f"{case}-{grade}")
             except CaseError as error:
                 print(f"could not find the window of {case} at {grade} MHz: {error}")
@@ -162,7 +172,7 @@ def main():
 
     results = {}
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        for found in pool.map(lambda grade: grade_runs(grade, windows, args), GRADES):
+        for found in pool.map(lambda grade: grade_runs(grade, windows, args), grades):
             results |= found
 
     print()

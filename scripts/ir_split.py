@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
+import argparse
 import json
 import re
 import sys
 
 from ir_cases import CASES, WORKLOAD, run_name
-from signoff_runs import GRADES, LEVELS, grade_period
+from signoff_runs import grade_period, top_grades, top_levels
 
 LEVEL_SHARE = 1.5
 RAIL_LIMIT = 3.0
@@ -63,9 +64,14 @@ def power_source(report, level, case):
     return f"{power:.4g} mW on {run.group(1)}, {where}"
 
 
-def main(arguments):
+def main():
+    parser = argparse.ArgumentParser(description="static IR drop of each level and case against its share")
+    parser.add_argument("--top-level", default="brachium", help="the top whose levels are split with the partition's")
+    parser.add_argument("reports", nargs="+", metavar="NAME=REPORT")
+    args = parser.parse_args()
+
     given = {}
-    for argument in arguments:
+    for argument in args.reports:
         name, _, path = argument.partition("=")
         if not path:
             print(f"FAIL argument {argument!r} is not NAME=REPORT")
@@ -74,7 +80,7 @@ def main(arguments):
 
     failures = 0
     drops = {}
-    for level in LEVELS:
+    for level in top_levels(args.top_level):
         for case in ("workload", *CASES):
             name = run_name(level, case)
             path = given.pop(name, None)
@@ -105,7 +111,7 @@ def main(arguments):
         failures += 1
 
     # the partition's drop and the top's add rail by rail in each case
-    for grade, (partition, top) in GRADES.items():
+    for grade, (partition, top) in top_grades(args.top_level).items():
         for case in ("workload", *CASES):
             if (partition, case) not in drops or (top, case) not in drops:
                 print(f"FAIL sum {grade} {case:<12} not known, since a level could not be read")
@@ -122,6 +128,4 @@ def main(arguments):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) < 2:
-        sys.exit("usage: ir_split.py NAME=REPORT ...")
-    sys.exit(main(sys.argv[1:]))
+    sys.exit(main())

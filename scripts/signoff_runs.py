@@ -4,9 +4,15 @@ import subprocess
 import tomllib
 from pathlib import Path
 
-# partition and top of each speed grade, both signed off from one layout
-GRADES = {"120": ("corr", "brachium"), "140": ("corr-140", "brachium-140")}
-LEVELS = [level for pair in GRADES.values() for level in pair]
+
+# partition and top of each speed grade, both signed off from one layout; the
+# top is the release top or the ECO top (brachium-eco1)
+def top_grades(top="brachium"):
+    return {"120": ("corr", top), "140": ("corr-140", f"{top}-140")}
+
+
+def top_levels(top="brachium"):
+    return [level for pair in top_grades(top).values() for level in pair]
 
 
 # the first clock of the level's limits, core_clk

@@ -17,7 +17,7 @@ $(CHECK_CELLS): $(CELL_LIBERTY)
 check-scan-shift: $(CHECK_CELLS)
 	@mkdir -p $(CHECKS)
 	python3 scripts/scan_shift/scan_shift.py --simulator "$(SIM4)" --cells $(CHECK_CELLS) \
-		--build $(BUILD) --out $(CHECKS)/scan_shift 2>&1 | tee $(CHECKS)/scan_shift.log
+		--build $(BUILD) --top-level $(TOP_LEVEL) --out $(CHECKS)/scan_shift 2>&1 | tee $(CHECKS)/scan_shift.log
 
 # one link tied low in the latest partition netlist
 SCAN_SELFTEST = $(CHECKS)/scan_shift_selftest
@@ -37,11 +37,14 @@ check-scan-shift-selftest: $(CHECK_CELLS)
 	@echo "check-scan-shift-selftest: the broken chain failed and the others passed"
 
 # no control or data output unknown after reset, on the RTL and the
-# synthesized netlists
-check-xprop: $(CHECK_CELLS)
+# synthesized netlists. The ECO top's routed netlist holds gates that
+# synthesis never made, so it is simulated as well.
+XPROP_ROUTED = $(if $(filter brachium,$(TOP_LEVEL)),,--routed)
+
+check-xprop: $(CHECK_CELLS) $(TOP_LEVEL_RTL)
 	@mkdir -p $(CHECKS)
 	python3 scripts/xcheck/xcheck.py --simulator "$(SIM4)" --cells $(CHECK_CELLS) \
-		--build $(BUILD) --out $(CHECKS)/xprop 2>&1 | tee $(CHECKS)/xprop.log
+		--build $(BUILD) --top-level $(TOP_LEVEL) $(XPROP_ROUTED) --out $(CHECKS)/xprop 2>&1 | tee $(CHECKS)/xprop.log
 
 # in_ready without its reset
 XPROP_SELFTEST = $(CHECKS)/xprop_selftest
@@ -60,10 +63,10 @@ check-xprop-selftest: $(CHECK_CELLS)
 	@echo "check-xprop-selftest: the unknown in_ready failed"
 
 # each clock group's gate open exactly in its windows, on both benches
-check-clock-groups: $(CHECK_CELLS)
+check-clock-groups: $(CHECK_CELLS) $(TOP_LEVEL_RTL)
 	@mkdir -p $(CHECKS)
 	python3 scripts/clock_groups/clock_groups.py --simulator "$(SIM4)" --cells $(CHECK_CELLS) \
-		--out $(CHECKS)/clock_groups --report $(CHECKS)/clock_groups.rpt
+		--top-level $(TOP_LEVEL) --out $(CHECKS)/clock_groups --report $(CHECKS)/clock_groups.rpt
 
 # one workload run for each bad case: the output register's window an edge
 # longer, operand lane 0's an edge shorter, the hold gate's enable held high,
@@ -103,14 +106,14 @@ check-clock-groups-selftest: $(CHECK_CELLS)
 # sign-off power runs
 check-idle-power:
 	@mkdir -p $(CHECKS)
-	python3 scripts/idle_power.py --reports $(BUILD)/signoff 2>&1 | tee $(CHECKS)/idle_power.log
+	python3 scripts/idle_power.py --reports $(BUILD)/signoff --top-level $(TOP_LEVEL) 2>&1 | tee $(CHECKS)/idle_power.log
 
 # the idle runs, and full-load runs where no whole run has power; one at a
 # time, after the levels' own runs, and never beside another sign-off run of
 # this folder
-idle-power-runs:
+idle-power-runs: $(TOP_LEVEL_RTL)
 	@mkdir -p $(CHECKS)
-	python3 scripts/idle_power.py --reports $(BUILD)/signoff --run 2>&1 | tee $(CHECKS)/idle_power.log
+	python3 scripts/idle_power.py --reports $(BUILD)/signoff --top-level $(TOP_LEVEL) --run 2>&1 | tee $(CHECKS)/idle_power.log
 
 # power and IR drop of every level in at-speed MBIST and in calibration, after
 # the levels' own runs; the two grades run side by side, each level's cases
@@ -118,10 +121,13 @@ idle-power-runs:
 IR_CASE_JOBS = 2
 IR_CASE_CORES = 2
 
-ir-case-runs: $(CHECK_CELLS)
+# IR_CASE_RUNS="corr_mbist brachium_calib" makes those case runs alone
+IR_CASE_ONLY = $(if $(IR_CASE_RUNS),--runs $(IR_CASE_RUNS))
+
+ir-case-runs: $(CHECK_CELLS) $(TOP_LEVEL_RTL)
 	@mkdir -p $(CHECKS)
 	python3 scripts/ir_cases.py --simulator "$(SIM4)" --cells $(CHECK_CELLS) --reports $(BUILD)/signoff \
-		--jobs $(IR_CASE_JOBS) --cores $(IR_CASE_CORES) 2>&1 | tee $(CHECKS)/ir_cases.log
+		--top-level $(TOP_LEVEL) --jobs $(IR_CASE_JOBS) --cores $(IR_CASE_CORES) $(IR_CASE_ONLY) 2>&1 | tee $(CHECKS)/ir_cases.log
 
 # reports with idle at 20% of full load at 120 MHz and 10% at 140 MHz, then
 # the same with the 140 MHz partition's idle run at the 120 MHz period

@@ -17,19 +17,20 @@ grade_run = $(call signoff_run,$(1),$(or $(2),120))
 # $(call layout_netlist,LEVEL,GRADE), $(call layout_spef,LEVEL,CORNER,GRADE)
 layout_netlist = $(if $(call signed_off,$(call grade_run,$(1),$(2))),$(BUILD)/signoff/$(call grade_run,$(1),$(2))/layout/final.v,$(patsubst %.def,%.v,$(call flow_layout,$(1))))
 layout_spef = $(if $(call signed_off,$(call grade_run,$(1),$(3))),$(firstword $(wildcard $(BUILD)/signoff/$(call grade_run,$(1),$(3))/parasitics/$(2)*.spef)),$(CHECKS)/parasitics/$(1).spef)
-estimated_spefs = $(sort $(foreach level,corr brachium,$(foreach grade,$(GRADES),\
+estimated_spefs = $(sort $(foreach level,corr $(TOP_LEVEL),$(foreach grade,$(GRADES),\
 	$(if $(call signed_off,$(call grade_run,$(level),$(grade))),,$(CHECKS)/parasitics/$(level).spef))))
 
 # $(call layout_inputs,CORNER,GRADE)
-layout_inputs = CHECK_CORR_NETLIST=$(call layout_netlist,corr,$(2)) CHECK_TOP_NETLIST=$(call layout_netlist,brachium,$(2)) \
-	CHECK_CORR_SPEF=$(call layout_spef,corr,$(1),$(2)) CHECK_TOP_SPEF=$(call layout_spef,brachium,$(1),$(2)) \
+layout_inputs = CHECK_CORR_NETLIST=$(call layout_netlist,corr,$(2)) CHECK_TOP_NETLIST=$(call layout_netlist,$(TOP_LEVEL),$(2)) \
+	CHECK_CORR_SPEF=$(call layout_spef,corr,$(1),$(2)) CHECK_TOP_SPEF=$(call layout_spef,$(TOP_LEVEL),$(1),$(2)) \
 	CHECK_CORR_LIB=$(CORR)/corr_$(1).lib
 
 # The flow's files are never prerequisites here, so that a check can't start
-# a layout run. The estimates are cheap and made afresh each time.
+# a layout run. The estimates are cheap and made afresh each time. Every top
+# level is timed with the top's constraints.
 $(CHECKS)/parasitics/%.spef: FORCE
 	@mkdir -p $(@D)
-	@CHECK_STEP=parasitics CHECK_LEVEL=$* CHECK_DEF=$(call flow_layout,$*) CHECK_SPEF=$@ \
+	@CHECK_STEP=parasitics CHECK_LEVEL=$(if $(filter corr,$*),corr,brachium) CHECK_DEF=$(call flow_layout,$*) CHECK_SPEF=$@ \
 		CHECK_CORR_LEF=$(CORR)/corr.lef CHECK_CORR_LIB=$(CORR)/corr_slow.lib \
 		$(CHECK_OPENROAD) scripts/flat_timing.tcl > $(@D)/$*.log 2>&1 || { grep -E '^(FAIL|flat_timing)' $(@D)/$*.log; exit 1; }
 
@@ -125,18 +126,19 @@ check-flat-timing-selftest: $(estimated_spefs)
 
 # static IR drop of each level at both grades, in the workload and in the
 # cases that ir-case-runs makes, against its share, and the levels' sum
-IR_LEVELS = corr brachium corr-140 brachium-140
+IR_LEVELS = $(foreach grade,$(GRADES),$(call signoff_run,corr,$(grade)) $(call signoff_run,$(TOP_LEVEL),$(grade)))
 IR_CASES = mbist calib
-IR_RUNS = $(foreach level,$(IR_LEVELS),$(level) $(addprefix $(level)_,$(IR_CASES)))
-IR_REPORTS = $(foreach run,$(IR_RUNS),$(run)=$(BUILD)/signoff/$(run)/report.json)
+ir_runs = $(foreach level,$(1),$(level) $(addprefix $(level)_,$(IR_CASES)))
+IR_REPORTS = $(foreach run,$(call ir_runs,$(IR_LEVELS)),$(run)=$(BUILD)/signoff/$(run)/report.json)
 
 check-ir-split:
 	@mkdir -p $(CHECKS)
-	@python3 scripts/ir_split.py $(IR_REPORTS) | tee $(CHECKS)/ir_split.rpt
+	@python3 scripts/ir_split.py --top-level $(TOP_LEVEL) $(IR_REPORTS) | tee $(CHECKS)/ir_split.rpt
 
-# each bad case swaps one report of a passing set
+# each bad case swaps one report of a passing set, whose reports are of the
+# release top's levels
 IR_CASE_FILES = tests/cases/ir_split
-IR_GOOD = $(foreach run,$(IR_RUNS),$(run)=$(IR_CASE_FILES)/$(run).json)
+IR_GOOD = $(foreach run,$(call ir_runs,corr brachium corr-140 brachium-140),$(run)=$(IR_CASE_FILES)/$(run).json)
 ir_swap = $(filter-out $(1)=%,$(IR_GOOD)) $(1)=$(2)
 
 check-ir-split-selftest:

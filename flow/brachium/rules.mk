@@ -37,12 +37,16 @@ $(TOP)/place.odb: $(TOP)/place.inputs
 $(TOP)/place.png: $(TOP)/place.odb flow/brachium/image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/brachium/image.tcl 2>&1 | tee $(TOP)/image.log
 
-# floorplan and scan targets of each placed level
+# floorplan and scan targets of each placed level. The ECO top has no place
+# stage, so its final layout is judged, with its own scan map.
 check-floorplan: check-floorplan-brachium check-floorplan-corr
 
-check-floorplan-brachium: $(TOP)/place.odb
-	CHECK_LEVEL=brachium openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 \
-		| tee $(TOP)/check_floorplan.log | grep -E '^(PASS|FAIL|brachium:)'
+FLOORPLAN_TOP = $(if $(filter brachium,$(TOP_LEVEL)),$(TOP)/place.odb)
+FLOORPLAN_INPUTS = $(if $(FLOORPLAN_TOP),,CHECK_DEF=$(TOP_LEVEL_BUILD)/final.def CHECK_SCAN_MAP=$(TOP_LEVEL_BUILD)/scan_map.tsv)
+
+check-floorplan-brachium: $(FLOORPLAN_TOP)
+	CHECK_LEVEL=brachium $(FLOORPLAN_INPUTS) openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 \
+		| tee $(TOP_LEVEL_BUILD)/check_floorplan.log | grep -E '^(PASS|FAIL|brachium:)'
 
 check-floorplan-corr: $(CORR)/place.odb
 	CHECK_LEVEL=corr openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 \

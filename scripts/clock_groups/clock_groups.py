@@ -43,18 +43,18 @@ def plusargs_of(entries, test):
     raise CheckError(f"no bench run named {test}")
 
 
-def benches():
-    _, design, models, extra_benches = level_sources("brachium")
+def benches(top_level):
+    design_file, design, models, extra_benches = level_sources(top_level)
     gating = [bench for bench in extra_benches if bench.get("top") == "brachium_gating_tb"]
     if not gating:
-        raise CheckError("signoff/brachium.toml names no gating bench")
+        raise CheckError(f"signoff/{top_level}.toml names no gating bench")
     runs = []
     for test in LOCKED_TESTS:
         runs.append((test, design["bench"]["top"], design["bench"]["files"],
                      plusargs_of(design["bench"]["plusargs"], test)))
     for test in GATING_TESTS:
         runs.append((f"gating_{test}", gating[0]["top"], gating[0]["files"], plusargs_of(gating[0]["plusargs"], test)))
-    return design["files"], models, runs
+    return design_file, design["files"], models, runs
 
 
 def simulate(simulator, sources, top, plusargs, work):
@@ -163,6 +163,7 @@ def main():
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--cells", required=True, type=Path, help="cell models written from Liberty")
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--top-level", default="brachium", help="the top whose design file and benches are run")
     parser.add_argument("--report", type=Path, help="defaults to clock_groups.rpt beside the output folder")
     parser.add_argument("--runs", nargs="+", help="only these runs")
     parser.add_argument("--plusarg", action="append", default=[], help="added to every run")
@@ -180,7 +181,7 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     failures = []
     try:
-        files, models, runs = benches()
+        design_file, files, models, runs = benches(args.top_level)
         replacements = dict(pair.split("=", 1) for pair in args.replace)
         for name in replacements:
             if name not in files:
@@ -196,6 +197,7 @@ def main():
         report.write_text("\n".join(lines) + "\n")
         return 1
 
+    say(f"top level {args.top_level}: {design_file}")
     for pair in args.replace:
         say(f"design file replaced: {pair}")
     if args.plusarg:

@@ -75,10 +75,10 @@ def partition_lengths(build):
     return read_map(path, range(PARTITION_CHAINS)), str(path)
 
 
-def top_lengths(build):
+def top_lengths(build, top_level):
     corr, corr_source = partition_lengths(build)
     lengths = {index: corr[index % PARTITION_CHAINS] for index in range(4 * PARTITION_CHAINS)}
-    path = build / "brachium/scan_map.tsv"
+    path = build / top_level / "scan_map.tsv"
     lengths.update(read_map(path, range(4 * PARTITION_CHAINS, TOP_CHAINS)))
     return lengths, f"{corr_source} and {path}"
 
@@ -88,7 +88,7 @@ def latest(folder):
     return found[-1] if found else None
 
 
-def find_cases(build):
+def find_cases(build, top_level):
     cases = []
     for stage in STAGES:
         path = build / f"corr/{stage}.v"
@@ -100,13 +100,13 @@ def find_cases(build):
 
     partition = latest(build / "corr")
     for stage in STAGES:
-        path = build / f"brachium/{stage}.v"
+        path = build / top_level / f"{stage}.v"
         if path.is_file():
-            cases.append(("brachium", path, partition))
-    signed_top = build / "signoff/brachium/layout/final.v"
+            cases.append((top_level, path, partition))
+    signed_top = build / "signoff" / top_level / "layout/final.v"
     if signed_top.is_file():
         signed_partition = signed if signed.is_file() else partition
-        cases.append(("brachium", signed_top, signed_partition))
+        cases.append((top_level, signed_top, signed_partition))
     return cases
 
 
@@ -117,7 +117,7 @@ def simulate(simulator, cells, level, netlist, partition, lengths, work):
         if path is None or not path.is_file():
             raise CheckError(f"missing netlist {path}")
     files = ["-DFUNCTIONAL"]
-    if level == "brachium":
+    if level != "corr":
         files.append("-DSCAN_TOP")
     files += [str(cells), str(CLOCK_GATES)]
     files += [str(path) for path in sram_models(netlists)]
@@ -175,6 +175,7 @@ def main():
     parser.add_argument("--corr", type=Path, help="check this partition netlist alone")
     parser.add_argument("--top", type=Path, help="check this top netlist alone")
     parser.add_argument("--partition", type=Path, help="the partition's netlist for --top")
+    parser.add_argument("--top-level", default="brachium", help="the top whose netlists and scan map are checked")
     args = parser.parse_args()
 
     if not args.simulator:
@@ -187,13 +188,13 @@ def main():
     if args.corr:
         cases = [("corr", args.corr, None)]
     elif args.top:
-        cases = [("brachium", args.top, args.partition or latest(args.build / "corr"))]
+        cases = [(args.top_level, args.top, args.partition or latest(args.build / "corr"))]
     else:
-        cases = find_cases(args.build)
+        cases = find_cases(args.build, args.top_level)
 
     rows = []
     failures = 0
-    for level in ("corr", "brachium"):
+    for level in ("corr", args.top_level):
         if not args.corr and not args.top and not any(case[0] == level for case in cases):
             rows.append((level, "no netlist", "", "", "FAIL"))
             failures += 1
@@ -205,7 +206,7 @@ def main():
             if level == "corr":
                 lengths, source = partition_lengths(args.build)
             else:
-                lengths, source = top_lengths(args.build)
+                lengths, source = top_lengths(args.build, args.top_level)
             print(f"  chain lengths from {source}")
             ok, passed = check(args.simulator, args.cells, level, netlist, partition, lengths,
                                args.out / f"{number}_{level}_{netlist.stem}")
@@ -217,9 +218,10 @@ def main():
             ok = False
         failures += not ok
 
-    report = [f"{'level':9} {'chains':9} {'result':6} netlist (partition)"]
+    width = max([9] + [len(row[0]) for row in rows])
+    report = [f"{'level':{width}} {'chains':9} {'result':6} netlist (partition)"]
     for level, netlist, partition, chains, result in rows:
-        report.append(f"{level:9} {chains:9} {result:6} {netlist}" + (f" ({partition})" if partition else ""))
+        report.append(f"{level:{width}} {chains:9} {result:6} {netlist}" + (f" ({partition})" if partition else ""))
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "report.txt").write_text("\n".join(report) + "\n")
     print()

@@ -9,6 +9,9 @@ import sys
 import time
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+from signoff_runs import level_sources  # noqa: E402
+
 BENCH = Path(__file__).resolve().parent / "xcheck_tb.sv"
 CLOCK_GATES = Path(__file__).resolve().parent.parent / "scan_shift/clock_gate_cells.v"
 OUTPUTS = ["in_ready", "res_valid", "ahb_hreadyout", "ahb_hresp", "ahb_irq", "res_bin", "res_data", "ahb_hrdata"]
@@ -84,10 +87,12 @@ def main():
     parser = argparse.ArgumentParser(description="four-state reset check of the top's outputs")
     parser.add_argument("--simulator", default=os.environ.get("SIM4", ""))
     parser.add_argument("--cells", required=True, type=Path, help="cell models written from Liberty")
-    parser.add_argument("--design", default=Path("design.json"), type=Path)
+    parser.add_argument("--top-level", default="brachium", help="the top whose RTL and netlists are simulated")
+    parser.add_argument("--design", type=Path, help="defaults to the design file of the top level's sign-off")
     parser.add_argument("--build", default=Path("build"), type=Path)
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--rtl-only", action="store_true")
+    parser.add_argument("--routed", action="store_true", help="the routed netlists as well")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
                         help="simulate COPY in place of the RTL file FILE")
     args = parser.parse_args()
@@ -99,6 +104,12 @@ def main():
         print(f"FAIL no cell models at {args.cells}")
         return 1
 
+    if args.design is None:
+        try:
+            args.design = Path(level_sources(args.top_level)[0])
+        except (OSError, ValueError, KeyError) as error:
+            print(f"FAIL no design file for {args.top_level}: {error}")
+            return 1
     design = json.loads(args.design.read_text())
     rtl = list(design["files"])
     for pair in args.replace:
@@ -111,7 +122,9 @@ def main():
 
     cases = [("rtl", rtl)]
     if not args.rtl_only:
-        cases.append(("synthesized", [str(args.build / "corr/synth.v"), str(args.build / "brachium/synth.v")]))
+        cases.append(("synthesized", [str(args.build / "corr/synth.v"), str(args.build / args.top_level / "synth.v")]))
+        if args.routed:
+            cases.append(("routed", [str(args.build / "corr/final.v"), str(args.build / args.top_level / "final.v")]))
 
     rows = []
     for name, sources in cases:
