@@ -886,6 +886,13 @@ and scan maps to the same folder. The hand-off target clears the folder
 first, so the maps are made after it. The block's sign-off state is given
 in the README.
 
+``make signoff`` builds the hand-off of the top with ECO ``eco1``
+(``TOP_LEVEL=brachium-eco1``), so the top's files come from the database in
+``build/brachium-eco1`` and from the sign-off runs ``brachium-eco1`` and
+``brachium-eco1-140``. They keep the cell's name ``brachium``, so the chip's
+references stay as they are, and the manifest's ``top level`` line names the
+layout they were built from.
+
 Both speed grades are signed off on one layout, so the GDS, LEF, Liberty,
 netlists and SPEF come once. The SPEF is the extraction of the 120 MHz
 sign-off runs, and the manifest records for each level and corner that the

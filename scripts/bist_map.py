@@ -465,12 +465,13 @@ def main():
     parser.add_argument("--rtl", default=Path("rtl"), type=Path)
     parser.add_argument("--pdk", default=Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2", type=Path)
     parser.add_argument("--out", default=Path("build/handoff/bist_map.tsv"), type=Path)
+    parser.add_argument("--top-level", default="brachium", help="the top whose routed netlist and DEF are read")
     args = parser.parse_args()
 
     corr_netlist = args.build / "corr/final.v"
-    top_netlist = args.build / "brachium/final.v"
+    top_netlist = args.build / args.top_level / "final.v"
     corr_def = args.build / "corr/final.def"
-    top_def = args.build / "brachium/final.def"
+    top_def = args.build / args.top_level / "final.def"
     try:
         for path in (corr_netlist, top_netlist, corr_def, top_def, args.spec):
             if not path.is_file():
@@ -578,7 +579,7 @@ def main():
                                 row["orientation"]]))
     args.out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    print(f"bist map: {len(rows)} macros written to {args.out}")
+    print(f"bist map: {len(rows)} macros written to {args.out}, from {top_netlist} and {top_def}")
     return 0
 
 

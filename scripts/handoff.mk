@@ -9,6 +9,10 @@ HANDOFF_RC_CORNERS = slow fast
 HANDOFF_LEVELS = corr brachium
 HANDOFF_GRADES = $(GRADES)
 
+# The top's views keep the cell's name whichever top level they are built
+# from, so the integrator's references stay as they are.
+handoff_source = $(if $(filter brachium,$(1)),$(TOP_LEVEL),$(1))
+
 # The merged GDS must keep each SRAM's own layout. The check that proves it
 # runs first; left empty, the manifest says the GDS tree went unchecked.
 HANDOFF_GDS_CHECK = check-gds-tree
@@ -45,8 +49,8 @@ handoff: $(HANDOFF_GDS_CHECK)
 	$(MAKE) --no-print-directory check-flat-timing FLAT_REPORTS=$(HANDOFF)/timing \
 		|| touch $(HANDOFF_WORK)/flat_timing.failed
 	python3 scripts/handoff/manifest.py --handoff $(HANDOFF) --work $(HANDOFF_WORK) --build $(BUILD) \
-		--flat-summary $(CHECKS)/flat_timing.rpt --gds-check "$(HANDOFF_GDS_CHECK)" \
-		--runs $(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_LEVELS),$(grade):$(level):$(call signoff_run,$(level),$(grade))))
+		--flat-summary $(CHECKS)/flat_timing.rpt --gds-check "$(HANDOFF_GDS_CHECK)" --top-level $(TOP_LEVEL) \
+		--runs $(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_LEVELS),$(grade):$(level):$(call signoff_run,$(call handoff_source,$(level)),$(grade))))
 	@echo "handoff: $(HANDOFF)/MANIFEST.tsv"
 	@test ! -e $(HANDOFF_WORK)/flat_timing.failed || { echo "handoff: flat timing failed ($(CHECKS)/flat_timing.rpt)"; exit 1; }
 
@@ -55,7 +59,7 @@ handoff-files: $(HANDOFF_FILES) $(HANDOFF_LINKS)
 # layout
 $(HANDOFF)/gds/%.gds:
 	@mkdir -p $(@D)
-	cp $(BUILD)/$*/final.gds $@
+	cp $(BUILD)/$(call handoff_source,$*)/final.gds $@
 
 $(HANDOFF)/lef/corr.lef:
 	@mkdir -p $(@D)
@@ -67,8 +71,10 @@ $(HANDOFF)/lef/brachium.lef: $(HANDOFF)/lib/brachium_slow.lib
 # timing models, one corner a session
 $(HANDOFF)/lib/brachium_%.lib:
 	@mkdir -p $(@D) $(HANDOFF_WORK)/views
-	@$(call logged,VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_WORK)/views $(PNR) flow/brachium/views.tcl,$(HANDOFF_WORK)/views_$*.log)
-	python3 scripts/handoff/liberty_note.py --level brachium --corner $* $(HANDOFF_WORK)/views/brachium_$*.lib $@
+	@$(call logged,VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_WORK)/views VIEW_BUILD=$(TOP_LEVEL_BUILD) \
+		$(PNR) flow/brachium/views.tcl,$(HANDOFF_WORK)/views_$*.log)
+	python3 scripts/handoff/liberty_note.py --level brachium --layout $(TOP_LEVEL) --corner $* \
+		$(HANDOFF_WORK)/views/brachium_$*.lib $@
 
 $(HANDOFF)/lib/corr_%.lib:
 	@mkdir -p $(@D)
@@ -80,7 +86,8 @@ $(HANDOFF)/netlist/brachium_flat.v: $(HANDOFF)/netlist/corr.v $(HANDOFF)/netlist
 
 $(HANDOFF)/netlist/%.v:
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	@$(call logged,NETLIST_LEVEL=$* NETLIST_OUT=$@ $(PNR) scripts/handoff/netlist.tcl,$(HANDOFF_WORK)/netlist_$*.log)
+	@$(call logged,NETLIST_LEVEL=$* NETLIST_ODB=$(BUILD)/$(call handoff_source,$*)/final.odb NETLIST_OUT=$@ \
+		$(PNR) scripts/handoff/netlist.tcl,$(HANDOFF_WORK)/netlist_$*.log)
 
 # sign-off's parasitics, named for a flat read
 handoff_level = $(word 1,$(subst _, ,$(1)))
@@ -88,7 +95,7 @@ handoff_corner = $(word 2,$(subst _, ,$(1)))
 
 $(HANDOFF)/spef/%.spef:
 	@mkdir -p $(@D)
-	cp $(BUILD)/signoff/$(call handoff_level,$*)/parasitics/$(call signoff_rc_name,$(call handoff_corner,$*)).spef $@
+	cp $(BUILD)/signoff/$(call handoff_source,$(call handoff_level,$*))/parasitics/$(call signoff_rc_name,$(call handoff_corner,$*)).spef $@
 
 # constraints with the port budgets' reference registers written out, a copy
 # for each grade, mode and corner: each takes the registers that that grade's
@@ -98,10 +105,10 @@ $(HANDOFF)/spef/%.spef:
 handoff_grade = $(word 2,$(subst _, ,$(1)))
 handoff_mode = $(word 3,$(subst _, ,$(1)))
 handoff_sdc_corner = $(word 4,$(subst _, ,$(1)))
-handoff_signoff_run = $(BUILD)/signoff/$(call signoff_run,$(call handoff_level,$(1)),$(call handoff_grade,$(1)))
+handoff_signoff_run = $(BUILD)/signoff/$(call signoff_run,$(call handoff_source,$(call handoff_level,$(1))),$(call handoff_grade,$(1)))
 handoff_sdc_session = SDC_LEVEL=$(call handoff_level,$(1)) SDC_GRADE=$(call handoff_grade,$(1)) \
 	SDC_MODE=$(call handoff_mode,$(1)) SDC_CORNER=$(call handoff_sdc_corner,$(1)) SDC_OUT=$(HANDOFF_WORK)/$(1).sdc \
-	SDC_CORR_VIEWS=$(CORR) SDC_SPEF_DIR=$(HANDOFF)/spef \
+	SDC_ODB=$(BUILD)/$(call handoff_source,$(call handoff_level,$(1)))/final.odb SDC_CORR_VIEWS=$(CORR) SDC_SPEF_DIR=$(HANDOFF)/spef \
 	SDC_SIGNOFF_SDC=$(call handoff_signoff_run,$(1))/timing/$(call handoff_mode,$(1))/$(call signoff_rc_name,$(call handoff_sdc_corner,$(1)))/effective.sdc
 $(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_RC_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval \
 	$(HANDOFF)/sdc/$(level)_$(grade)_$(mode)_$(corner).sdc: $(HANDOFF)/spef/$(level)_$(corner).spef)))))

@@ -115,15 +115,16 @@ def main():
     parser.add_argument("--build", default=Path("build"), type=Path)
     parser.add_argument("--rtl", default=Path("rtl/top/brachium.v"), type=Path)
     parser.add_argument("--out", default=Path("build/handoff/scan_map.tsv"), type=Path)
+    parser.add_argument("--top-level", default="brachium", help="the top whose scan map and routed netlist are read")
     args = parser.parse_args()
 
     try:
         corr_chains, corr_flops = read_map(args.build / "corr/scan_map.tsv", range(PARTITION_CHAINS))
         top_expected = range(PARTITIONS * PARTITION_CHAINS, TOP_CHAINS)
-        top_chains, top_flops = read_map(args.build / "brachium/scan_map.tsv", top_expected)
+        top_chains, top_flops = read_map(args.build / args.top_level / "scan_map.tsv", top_expected)
 
         # every mapped flop must be in the netlists that are handed off
-        for level, flops in (("corr", corr_flops), ("brachium", top_flops)):
+        for level, flops in (("corr", corr_flops), (args.top_level, top_flops)):
             netlist = args.build / f"{level}/final.v"
             if not netlist.is_file():
                 raise MapError(f"no netlist {netlist}")
@@ -167,7 +168,8 @@ def main():
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines[:TOP_CHAINS + 1]))
-    print(f"scan map: {TOP_CHAINS} chains, {sum(len(order) for order in orders.values())} flops written to {args.out}")
+    print(f"scan map: {TOP_CHAINS} chains, {sum(len(order) for order in orders.values())} flops written to {args.out}, "
+          f"from {args.build / 'corr'} and {args.build / args.top_level}")
     return 0
 
 

@@ -7,6 +7,10 @@ set stage final
 if {[info exists ::env(VIEW_STAGE)]} {
   set stage $::env(VIEW_STAGE)
 }
+# the ECO top keeps its layout in a folder of its own
+if {[info exists ::env(VIEW_BUILD)]} {
+  set build_dir $::env(VIEW_BUILD)
+}
 
 foreach lib [top_liberty $corner] {
   read_liberty $lib

@@ -38,7 +38,7 @@ def sram_basis(corner):
     return "characterized"
 
 
-def note(level, corner):
+def note(level, corner, layout=None):
     cells, macros = CONDITIONS[corner]
     basis = sram_basis(corner)
     text = (f"Brachium-2SB {level}, routed, {corner} corner: cells {cells}, SRAMs {macros}. "
@@ -50,6 +50,8 @@ def note(level, corner):
     if level == "brachium":
         text += (f" The four partitions enter by their own model corr_{corner}.lib. Exceptions with"
                  " -through or -to are left out of the model, which can make it tighter than the constraints.")
+    if layout and layout != level:
+        text += f" Modelled on the layout of the top level {layout}."
     text += " Timed in func from the constraints without driving cells, with propagated clocks and extracted wires."
     return text, basis
 
@@ -58,13 +60,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--corner", required=True, choices=sorted(CONDITIONS))
+    parser.add_argument("--layout", help="the level whose layout the model was written from, if not LEVEL")
     parser.add_argument("source")
     parser.add_argument("target")
     args = parser.parse_args()
 
     with open(args.source) as handle:
         text = handle.read()
-    comment, basis = note(args.level, args.corner)
+    comment, basis = note(args.level, args.corner, args.layout)
     header_end = text.find("cell (")
     header = text[:header_end]
     line = f'comment : "{comment}";'

@@ -8,22 +8,26 @@ import re
 import subprocess
 import sys
 
-# what made each file and from what, first match wins
-ORIGINS = [
-    ("gds/brachium.gds", "gds-brachium", "build/brachium/final.gds, the top with the four partitions and the 20 SRAMs merged"),
+# what made each file and from what, first match wins; the top's files carry
+# the cell's name, brachium, whichever top level they come from
+def origins(top):
+    return [
+    ("gds/brachium.gds", f"gds-{top}", f"build/{top}/final.gds, the top with the four partitions and the 20 SRAMs merged"),
     ("gds/corr.gds", "gds-corr", "build/corr/final.gds"),
-    ("lef/brachium.lef", "handoff (flow/brachium/views.tcl, slow session)", "build/brachium/final.odb"),
+    ("lef/brachium.lef", "handoff (flow/brachium/views.tcl, slow session)", f"build/{top}/final.odb"),
     ("lef/corr.lef", "views-corr-final", "build/corr/corr.lef, from build/corr/final.odb"),
-    ("lib/brachium_*.lib", "handoff (flow/brachium/views.tcl, one corner a session)", "build/brachium/final.odb, final.spef and build/corr/corr_CORNER.lib"),
+    ("lib/brachium_*.lib", "handoff (flow/brachium/views.tcl, one corner a session)", f"build/{top}/final.odb, final.spef and build/corr/corr_CORNER.lib"),
     ("lib/corr_*.lib", "views-corr-final", "build/corr/corr_CORNER.lib, from build/corr/final.odb"),
     ("netlist/brachium_flat.v", "handoff", "netlist/corr.v then netlist/brachium.v, module corr defined once"),
+    ("netlist/brachium.v", "handoff (scripts/handoff/netlist.tcl)", f"build/{top}/final.odb, written without fill cells"),
     ("netlist/*.v", "handoff (scripts/handoff/netlist.tcl)", "build/LEVEL/final.odb, written without fill cells"),
+    ("spef/brachium_*.spef", "signoff", f"build/signoff/{top}/parasitics/CORNER.spef, sign-off's extraction, copied unchanged"),
     ("spef/*.spef", "signoff", "build/signoff/LEVEL/parasitics/CORNER.spef, sign-off's extraction, copied unchanged"),
     ("sdc/*.sdc", "handoff (scripts/handoff/sdc.tcl)", "constraints/LEVEL/MODE.sdc at GRADE MHz with its sourced files and the grade's figures inlined and the port budgets counted from the registers that sign-off resolved at the SDC_CORNER corner (build/signoff/RUN/timing/MODE/, effective.sdc), each within 0.010 ns of the mean clock arrival in a session of that corner on the handed-off parasitics"),
     ("timing/*.rpt", "check-flat-timing", "scripts/flat_timing.tcl at GRADE MHz on the netlists and parasitics of sign-off runs RUN"),
-    ("bist_map.tsv", "bist-map (scripts/bist_map.py)", "build/corr/ and build/brachium/ final.v and final.def"),
-    ("scan_map.tsv", "scan-map (scripts/scan_map.py)", "build/corr/scan_map.tsv and build/brachium/scan_map.tsv, checked against the routed netlists"),
-]
+    ("bist_map.tsv", "bist-map (scripts/bist_map.py)", f"build/corr/ and build/{top}/ final.v and final.def"),
+    ("scan_map.tsv", "scan-map (scripts/scan_map.py)", f"build/corr/scan_map.tsv and build/{top}/scan_map.tsv, checked against the routed netlists"),
+    ]
 SIGNOFF_RC = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 
 
@@ -39,8 +43,8 @@ def git(*words):
     return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
 
 
-def origin(relative, runs):
-    for pattern, made_by, source in ORIGINS:
+def origin(relative, runs, top):
+    for pattern, made_by, source in origins(top):
         if fnmatch.fnmatch(relative, pattern):
             name = os.path.splitext(os.path.basename(relative))[0]
             level, _, rest = name.partition("_")
@@ -133,6 +137,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--flat-summary", required=True)
     parser.add_argument("--gds-check", default="")
+    parser.add_argument("--top-level", default="brachium", help="the top level whose layout the top's files come from")
     parser.add_argument("--runs", nargs="+", required=True, metavar="GRADE:LEVEL:RUN",
                         help="the sign-off run of each level at each grade, the first grade's parasitics handed off")
     args = parser.parse_args()
@@ -153,7 +158,8 @@ def main():
         "# gds tree\t" + (f"{args.gds_check} passed before the build" if args.gds_check.strip()
                           else "not checked: no check of each SRAM keeping its own layout was named (HANDOFF_GDS_CHECK)"),
     ]
-    for inputs in ["corr/final.inputs", "corr/views_final.inputs", "brachium/final.inputs"]:
+    lines.append(f"# top level\t{args.top_level}")
+    for inputs in ["corr/final.inputs", "corr/views_final.inputs", f"{args.top_level}/final.inputs"]:
         lines.append(f"# database\t{stage_state(args.build, inputs)}")
     for grade, grade_runs in runs.items():
         copies = len([name for name in os.listdir(os.path.join(args.handoff, "sdc")) if f"_{grade}_" in name])
@@ -188,7 +194,7 @@ def main():
             relative = os.path.relpath(path, args.handoff)
             if relative == "MANIFEST.tsv":
                 continue
-            made_by, source = origin(relative, runs)
+            made_by, source = origin(relative, runs, args.top_level)
             lines.append("\t".join([relative, str(os.path.getsize(path)), digest(path), made_by, source,
                                     estimate(path, relative)]))
 

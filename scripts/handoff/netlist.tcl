@@ -1,7 +1,11 @@
 set level $::env(NETLIST_LEVEL)
 set out_file $::env(NETLIST_OUT)
+set odb_file build/$level/final.odb
+if {[info exists ::env(NETLIST_ODB)]} {
+  set odb_file $::env(NETLIST_ODB)
+}
 
-read_db build/$level/final.odb
+read_db $odb_file
 
 # cells without a signal pin (fill) have no place in a timing or test netlist
 set physical {}
@@ -19,4 +23,4 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $out_file
-puts "netlist $level: [llength $physical] physical masters left out, written to $out_file"
+puts "netlist $level: $odb_file with [llength $physical] physical masters left out, written to $out_file"

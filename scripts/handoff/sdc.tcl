@@ -23,7 +23,11 @@ foreach file [liberty::files $corner $masters] {
 if {$level eq "brachium"} {
   read_liberty $::env(SDC_CORR_VIEWS)/corr_$corner.lib
 }
-read_db build/$level/final.odb
+set odb_file build/$level/final.odb
+if {[info exists ::env(SDC_ODB)]} {
+  set odb_file $::env(SDC_ODB)
+}
+read_db $odb_file
 read_spef $::env(SDC_SPEF_DIR)/${level}_$corner.spef
 set ::clock_tree_built 1
 
@@ -187,4 +191,4 @@ close $output
 dict for {clock note} $notes {
   puts "resolved $level $grade $mode $corner $note"
 }
-puts "PASS sdc $level $grade $mode $corner: $out_file"
+puts "PASS sdc $level $grade $mode $corner: $out_file, on $odb_file"
