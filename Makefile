@@ -141,7 +141,10 @@ clean::
 # level's own name, the others add the grade (corr-140)
 GRADES = 120 140
 signoff_run = $(if $(filter-out 120,$(2)),$(1)-$(2),$(1))
-SIGNOFF_LEVELS = $(foreach level,corr brachium,$(foreach grade,$(GRADES),$(call signoff_run,$(level),$(grade))))
+SIGNOFF_LEVELS = $(foreach level,corr brachium brachium-eco1,$(foreach grade,$(GRADES),$(call signoff_run,$(level),$(grade))))
+
+# the top level that the release's own checks and hand-off judge
+SIGNOFF_TOP = brachium-eco1
 
 # the RTL that synthesis reads for each top level; the simulator reads the
 # level's design file, which names the same files with the partition's
@@ -149,10 +152,11 @@ TOP_LEVEL_RTL = $(or $(RTL.$(TOP_LEVEL)),$(error no RTL is named for the top lev
 RTL.brachium = $(TOP_RTL)
 RTL.brachium-eco1 = $(ECO1_RTL)
 
-# both levels from their sources to GDS, the sign-off command on each at
-# every grade, then the project's own checks; every step runs, and the target
-# fails if any did. A check whose figures differ by grade runs every grade
-# itself (check-flat-timing), so each name appears once here.
+# both levels from their sources to GDS, the ECO on the routed top, the
+# sign-off command on each at every grade, then the project's own checks and
+# the hand-off on the ECO top; every step runs, and the target fails if any
+# did. A check whose figures differ by grade runs every grade itself
+# (check-flat-timing), so each name appears once here.
 OWN_CHECKS = check-floorplan check-macro-paths check-insertion check-flat-timing \
 	check-ir-split check-scan-shift check-xprop check-clock-groups check-idle-power \
 	check-gds-tree antenna-strict
@@ -169,13 +173,15 @@ signoff:
 	-$(MAKE) -k -j$(SIGNOFF_JOBS) $(foreach grade,$(GRADES),signoff-$(call signoff_run,corr,$(grade)))
 	-$(MAKE) gds-brachium
 	-$(MAKE) -k -j$(SIGNOFF_JOBS) $(foreach grade,$(GRADES),signoff-$(call signoff_run,brachium,$(grade)))
-	-$(MAKE) idle-power-runs
-	-$(MAKE) ir-case-runs
-	-$(MAKE) -k checks
-	-$(MAKE) handoff && echo "PASS handoff" >> $(BUILD)/checks/status.txt \
+	-$(MAKE) gds-brachium-eco1
+	-$(MAKE) -k -j$(SIGNOFF_JOBS) $(foreach grade,$(GRADES),signoff-$(call signoff_run,brachium-eco1,$(grade)))
+	-$(MAKE) idle-power-runs TOP_LEVEL=$(SIGNOFF_TOP)
+	-$(MAKE) ir-case-runs TOP_LEVEL=$(SIGNOFF_TOP)
+	-$(MAKE) -k checks TOP_LEVEL=$(SIGNOFF_TOP)
+	-$(MAKE) handoff TOP_LEVEL=$(SIGNOFF_TOP) && echo "PASS handoff" >> $(BUILD)/checks/status.txt \
 		|| echo "FAIL handoff" >> $(BUILD)/checks/status.txt
 	-for grade in $(GRADES); do \
-		$(MAKE) handoff-sdc-selftest-$$grade >&2 && echo "PASS handoff-sdc-selftest-$$grade" \
+		$(MAKE) handoff-sdc-selftest-$$grade TOP_LEVEL=$(SIGNOFF_TOP) >&2 && echo "PASS handoff-sdc-selftest-$$grade" \
 			|| echo "FAIL handoff-sdc-selftest-$$grade"; \
 	done >> $(BUILD)/checks/status.txt
 	python3 scripts/signoff_status.py $(BUILD) $(SIGNOFF_LEVELS)
