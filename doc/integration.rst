@@ -1027,6 +1027,15 @@ Make targets
 SG13G2 kit and the OpenROAD flow platform are read where the machine
 installs them (``$PDK_ROOT``, ``$FLOW_HOME``). The other targets are these.
 
+The own checks, the maps, the case runs and the hand-off judge the top that
+``TOP_LEVEL`` names: ``brachium``, the release top, by default, or
+``brachium-eco1``, which ``make signoff`` gives them. The layout is then
+read from ``build/brachium-eco1``, the sign-off runs are ``brachium-eco1``
+and ``brachium-eco1-140``, and the simulations read the patched AHB slave
+that ``make eco1-sources`` writes. Since the ECO has no place stage, its
+floorplan check reads its final DEF and scan map, and its reset check adds
+the routed netlists, which hold the ECO's gates.
+
 .. list-table::
    :header-rows: 1
 
