@@ -755,6 +755,14 @@ without reaching inside the design.
        unused, so the block's ports do not change. ``check-clock-groups``
        catches it, because the host gate then stays open outside its
        window (``check-clock-groups-selftest``, case ``captured``).
+   * - a lane's sum stage gate enable with its word limit stuck at 1
+       (``step < 3'd6``, control draw at ``brachium-eco1``; set aside at
+       release 1.5)
+     - The gate also opens for words 6 and 7 of a correction bin, whose
+       sums no stage uses, so the ports do not change. ``check-clock-groups``
+       fails it: with that enable in a copy of ``cmac_lane.v`` (every lane),
+       the ``workload`` run saw 4,608 sum stage edges outside the window on
+       each lane (run by hand with ``--replace``, ``runs/026``).
    * - BIST command gate enable without its term for pending comparisons
        (``|check_access``, top draw, release 1.5)
      - ``bist_en`` stays high over the comparisons of a march's last read
