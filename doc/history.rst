@@ -7,6 +7,29 @@ bars, runs every own check and builds the hand-off. A release is named by
 its commit. The table of releases and the state of the current one are in the
 README, and the record of every run in ``runs/``.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with the ECO ``eco1``. It gives the host two
+interrupt enables, ``CTRL.IRQ_BIST`` for the end of an MBIST run
+(``STATUS.BIST_END``, new) or its abort by a core reset, and
+``CTRL.IRQ_ERR`` for ``SEQ_ERR``, ``OVERRUN`` and ``CAL_RESTART``, so that
+the host need not poll ``STATUS``. The change came after layout freeze and
+is taken on release 1.5's routed top, which the released sources rebuild
+byte for byte: the RTL and bench changes are patches in ``eco/``, and the
+ECO stage adds 28 cells on fill sites beside the AHB slave, moves five
+connections and routes only the nets it touches (``runs/026``). The
+partitions, the outline, the pins, the floorplan, the power grid and every
+placed cell of the top are release 1.5's. The ECO top is signed off at its
+own levels ``brachium-eco1`` and ``brachium-eco1-140`` with a ``[frozen]``
+table, and the own checks and the hand-off are built from it. The release
+run is ``runs/027``.
+
+Release 1.5 stays buildable from its commit 87e5f0e. Its lock check fails
+against today's locked limits, which add the two ECO levels' files that it
+lacks. A clone of 87e5f0e with those two files copied into ``signoff/``
+passed CI (``.ci/run``, 16 tests).
+
 Release 1.5
 -----------
 
