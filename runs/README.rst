@@ -330,3 +330,16 @@ corner. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 298,844 and 166,208
+   * - ``026-eco1``
+     - 5d0f544 (record)
+     - ``brachium-eco1`` and ``brachium-eco1-140``
+     - the ECO ``eco1`` on release 1.5's routed top: 28 cells on fill
+       sites, 5 moved connections, 94 nets with new wires, no router or
+       antenna violation; record run with the DRC deck's extra rules,
+       SIGNOFF PASS at both ECO levels
+     - 120 MHz: top +1.329; 140 MHz: top +0.139
+     - 0
+     - top +0.035 (shift), +0.096 (func)
+     - 0
+     - 0
+     - 166,680 (start 166,208)

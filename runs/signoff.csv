@@ -37,6 +37,44 @@ brachium-140,setup_slack_ns,0.139424
 brachium-140,synth_cells,4666
 brachium-140,timed_endpoints,14247
 brachium-140,wire_length_um,2.31799e+06
+brachium-eco1,bench_bins_per_cycle,0.5
+brachium-eco1,bench_cycles,93578
+brachium-eco1,bench_latency_cycles,15
+brachium-eco1,bench_mbist_cycles,5132
+brachium-eco1,bench_power_from_ns,703639
+brachium-eco1,bench_power_to_ns,720705
+brachium-eco1,cell_area_um2,166680
+brachium-eco1,core_area_um2,2.03983e+06
+brachium-eco1,die_area_um2,8.55874e+06
+brachium-eco1,excepted_endpoints,820
+brachium-eco1,exceptions,12
+brachium-eco1,hold_slack_ns,0.03512
+brachium-eco1,max_delays_ns,8.333
+brachium-eco1,period_ns,8.333
+brachium-eco1,power_mw,111.262
+brachium-eco1,setup_slack_ns,1.32932
+brachium-eco1,synth_cells,4692
+brachium-eco1,timed_endpoints,14274
+brachium-eco1,wire_length_um,2.32281e+06
+brachium-eco1-140,bench_bins_per_cycle,0.5
+brachium-eco1-140,bench_cycles,93578
+brachium-eco1-140,bench_latency_cycles,15
+brachium-eco1-140,bench_mbist_cycles,5132
+brachium-eco1-140,bench_power_from_ns,703639
+brachium-eco1-140,bench_power_to_ns,720705
+brachium-eco1-140,cell_area_um2,166680
+brachium-eco1-140,core_area_um2,2.03983e+06
+brachium-eco1-140,die_area_um2,8.55874e+06
+brachium-eco1-140,excepted_endpoints,820
+brachium-eco1-140,exceptions,12
+brachium-eco1-140,hold_slack_ns,0.03512
+brachium-eco1-140,max_delays_ns,7.143
+brachium-eco1-140,period_ns,7.143
+brachium-eco1-140,power_mw,129.331
+brachium-eco1-140,setup_slack_ns,0.139323
+brachium-eco1-140,synth_cells,4692
+brachium-eco1-140,timed_endpoints,14274
+brachium-eco1-140,wire_length_um,2.32281e+06
 corr,bench_bins_per_cycle,0.5
 corr,bench_cycles,93578
 corr,bench_latency_cycles,15
