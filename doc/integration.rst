@@ -936,6 +936,66 @@ fails.
 Release figures
 ---------------
 
+Release 1.6 is release 1.5 with the ECO ``eco1`` on the top. The partition
+and its figures are release 1.5's, and the top's figures below are those of
+the ECO top from the release run of release 1.6 (``runs/027``, commit
+ca8e2f7) beside release 1.5's. A figure that the ECO does not change is
+left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.5 at 120 MHz
+     - 1.6 at 120 MHz
+     - 1.5 at 140 MHz
+     - 1.6 at 140 MHz
+   * - block power, workload (mW)
+     - 111.25
+     - 111.26
+     - 129.31
+     - 129.33
+   * - block power, at-speed MBIST / calibration with its dump (mW)
+     - 136.01 / 201.01
+     - 136.03 / 201.02
+     - 158.58 / 236.70
+     - 158.60 / 236.72
+   * - top hold at fast, shift (ns), top and flat
+     - +0.039
+     - +0.035
+     - as at 120 MHz
+     - as at 120 MHz
+   * - flat setup at slow, shift (ns)
+     - +16.614
+     - +16.367
+     - as at 120 MHz
+     - as at 120 MHz
+   * - clock gate enables, hold at fast (flat, ns)
+     - +0.177
+     - +0.191
+     - as at 120 MHz
+     - as at 120 MHz
+   * - the top's own standard-cell idle power (mW)
+     - 2.58
+     - 2.60
+     - 2.94
+     - 2.96
+   * - top standard-cell area (um2), cells
+     - 166,208, 10,346
+     - 166,680, 10,374
+     - as at 120 MHz
+     - as at 120 MHz
+   * - top hold buffers (at most 188, and 10 more in an ECO)
+     - 76
+     - 76
+     - as at 120 MHz
+     - as at 120 MHz
+   * - the top's fabric scan chain (flops)
+     - 210
+     - 213
+     - as at 120 MHz
+     - as at 120 MHz
+
 The figures below are release 1.5's that the README's targets leave out,
 from its release run (``runs/025``, commit 87e5f0e), whose sign-off figures
 equal those of its record run (``runs/024``). The macro capture row is the

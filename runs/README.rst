@@ -343,3 +343,18 @@ corner. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 166,680 (start 166,208)
+   * - ``027-release-1.6``
+     - 5d0f544 (record), ca8e2f7 (release)
+     - all six, flat at both grades on the ECO top
+     - release: SIGNOFF PASS at ``corr``, ``corr-140``, ``brachium``,
+       ``brachium-140``, ``brachium-eco1`` and ``brachium-eco1-140``, every
+       own check on the ECO top, the hand-off from the ECO database and its
+       selftest at each grade; the rebuilt top's final DEF equals release
+       1.5's
+     - 120 MHz: partition +0.902, top +1.329, flat +1.306; 140 MHz:
+       partition +0.116, top +0.139, flat +0.116
+     - 0
+     - partition +0.062, top +0.035 (shift), flat +0.035 (shift)
+     - 0
+     - 0
+     - 298,844 and 166,680
