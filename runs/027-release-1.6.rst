@@ -12,13 +12,13 @@ Record run
 ----------
 
 Sign-off with ``--record`` ran one level at a time on one build folder,
-with the DRC deck's extra rules, at ``corr``, ``corr-140``, ``brachium``,
-``brachium-eco1`` and ``brachium-eco1-140`` (``runs/026``). Each said
-SIGNOFF PASS (29, 29, 30, 31 and 31 checks passed; ``record`` not
-applicable while recording). The first three left ``runs/signoff.csv`` as
-it was, and the two ECO levels added their rows at commit ca8e2f7.
-``brachium-140`` was not recorded again: its rows are release 1.5's, and
-the release run's ``record`` check passed against them.
+with the DRC deck's extra rules, at all six levels (``runs/026``). Each said
+SIGNOFF PASS (29 at ``corr`` and ``corr-140``, 30 at ``brachium`` and
+``brachium-140``, 31 at ``brachium-eco1`` and ``brachium-eco1-140``;
+``record`` not applicable while recording). The four levels of release 1.5
+left ``runs/signoff.csv`` as it was, and the two ECO levels added their
+rows at commit ca8e2f7. ``brachium-140`` was recorded last, beside the
+release run's own checks, and changed no row either.
 
 Release run
 -----------
