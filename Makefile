@@ -8,8 +8,7 @@ CORR = $(BUILD)/corr
 TOP = $(BUILD)/brachium
 
 # The top level that the own checks, the maps, the case runs and the
-# hand-off judge: the release top, or the ECO top (TOP_LEVEL=brachium-eco1).
-# Sign-off runs of it are named after it at each grade.
+# hand-off judge. Sign-off runs of it are named after it at each grade.
 TOP_LEVEL = brachium
 TOP_LEVEL_BUILD = $(BUILD)/$(TOP_LEVEL)
 
@@ -141,20 +140,19 @@ clean::
 # level's own name, the others add the grade (corr-140)
 GRADES = 120 140
 signoff_run = $(if $(filter-out 120,$(2)),$(1)-$(2),$(1))
-SIGNOFF_LEVELS = $(foreach level,corr brachium brachium-eco1,$(foreach grade,$(GRADES),$(call signoff_run,$(level),$(grade))))
+SIGNOFF_LEVELS = $(foreach level,corr brachium,$(foreach grade,$(GRADES),$(call signoff_run,$(level),$(grade))))
 
 # the top level that the release's own checks and hand-off judge
-SIGNOFF_TOP = brachium-eco1
+SIGNOFF_TOP = brachium
 
 # the RTL that synthesis reads for each top level; the simulator reads the
 # level's design file, which names the same files with the partition's
 TOP_LEVEL_RTL = $(or $(RTL.$(TOP_LEVEL)),$(error no RTL is named for the top level $(TOP_LEVEL)))
 RTL.brachium = $(TOP_RTL)
-RTL.brachium-eco1 = $(ECO1_RTL)
 
-# both levels from their sources to GDS, the ECO on the routed top, the
-# sign-off command on each at every grade, then the project's own checks and
-# the hand-off on the ECO top; every step runs, and the target fails if any
+# both levels from their sources to GDS, the sign-off command on each at
+# every grade, then the project's own checks and the hand-off on the top;
+# every step runs, and the target fails if any
 # did. A check whose figures differ by grade runs every grade itself
 # (check-flat-timing), so each name appears once here.
 OWN_CHECKS = check-floorplan check-macro-paths check-insertion check-flat-timing \
@@ -173,8 +171,6 @@ signoff:
 	-$(MAKE) -k -j$(SIGNOFF_JOBS) $(foreach grade,$(GRADES),signoff-$(call signoff_run,corr,$(grade)))
 	-$(MAKE) gds-brachium
 	-$(MAKE) -k -j$(SIGNOFF_JOBS) $(foreach grade,$(GRADES),signoff-$(call signoff_run,brachium,$(grade)))
-	-$(MAKE) gds-brachium-eco1
-	-$(MAKE) -k -j$(SIGNOFF_JOBS) $(foreach grade,$(GRADES),signoff-$(call signoff_run,brachium-eco1,$(grade)))
 	-$(MAKE) idle-power-runs TOP_LEVEL=$(SIGNOFF_TOP)
 	-$(MAKE) ir-case-runs TOP_LEVEL=$(SIGNOFF_TOP)
 	-$(MAKE) -k checks TOP_LEVEL=$(SIGNOFF_TOP)
@@ -202,8 +198,7 @@ checks:
 	@mv $(BUILD)/checks/status.txt.new $(BUILD)/checks/status.txt
 
 # small copies of the layout pictures for runs/ and the README
-RUNS_PICTURES = $(wildcard $(CORR)/place.png $(CORR)/final.png $(TOP)/place.png $(TOP)/final.png \
-	$(BUILD)/brachium-eco1/final.png $(BUILD)/brachium-eco1/final_slave.png)
+RUNS_PICTURES = $(wildcard $(CORR)/place.png $(CORR)/final.png $(TOP)/place.png $(TOP)/final.png)
 
 .PHONY: runs-pictures
 runs-pictures:
@@ -226,7 +221,6 @@ FORCE:
 -include flow/brachium/rules.mk
 -include flow/corr/backend.mk
 -include flow/brachium/backend.mk
--include flow/brachium/eco1.mk
 -include scripts/checks.mk
 -include scripts/gds_checks.mk
 -include scripts/maps.mk

@@ -41,13 +41,6 @@ step synth-brachium make synth-brachium
 step early-brachium signoff run signoff/brachium.toml --early build/brachium/synth.v --out build/signoff/ci_brachium_early
 step place make place-corr views-corr-final place-brachium
 
-# the ECO's patched sources and its bench, then the patched RTL's
-# synthesis and its early constraint check
-step eco1-sources make eco1-sources
-step function-brachium-eco1 signoff run signoff/brachium-eco1.toml --only lock,design,bench --out build/signoff/ci_brachium_eco1
-step synth-brachium-eco1 make synth-brachium-eco1
-step early-brachium-eco1 signoff run signoff/brachium-eco1.toml --early build/brachium-eco1/synth.v --out build/signoff/ci_brachium_eco1_early
-
 # floorplan and scan targets on the placed levels, and the checker's own
 # failure on bad inputs
 step floorplan-corr make check-floorplan-corr

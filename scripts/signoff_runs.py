@@ -5,8 +5,7 @@ import tomllib
 from pathlib import Path
 
 
-# partition and top of each speed grade, both signed off from one layout; the
-# top is the release top or the ECO top (brachium-eco1)
+# partition and top of each speed grade, both signed off from one layout
 def top_grades(top="brachium"):
     return {"120": ("corr", top), "140": ("corr-140", f"{top}-140")}
 
