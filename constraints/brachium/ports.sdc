@@ -53,7 +53,8 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports scan_clk]
 set_input_delay {*}$fab_outside -max $ahb_budget [get_ports fab_rst_n]
 set_input_delay {*}$fab_outside -min 0.0 [get_ports fab_rst_n]
 
-# the core reset is asserted asynchronously and only reaches its synchronizer
+# the core reset is asserted asynchronously and only reaches its two
+# synchronizers, in the core and in the fabric domain
 set_max_delay $core_period -from [get_ports core_rst_n]
 # an asynchronous assertion has no hold relation to the clock
 set_false_path -hold -from [get_ports core_rst_n]

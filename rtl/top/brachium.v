@@ -37,6 +37,7 @@ module brachium (
   wire       fab_root;
   wire [3:0] corr_clk;
   wire       core_rst_sync_n;
+  wire       core_rst_fab_n;
   wire       fab_reset_n;
   wire [3:0] deal;
   wire [3:0] host_wake;
@@ -58,10 +59,12 @@ module brachium (
 
   rst_ctrl u_rst_ctrl (
     .core_clk        (core_root),
+    .fab_clk         (fab_root),
     .test_mode       (test_mode),
     .core_rst_n      (core_rst_n),
     .fab_rst_n       (fab_rst_n),
     .core_rst_sync_n (core_rst_sync_n),
+    .core_rst_fab_n  (core_rst_fab_n),
     .fab_reset_n     (fab_reset_n)
   );
 
@@ -258,6 +261,7 @@ module brachium (
     .core_clk          (core_root),
     .core_gated_clk    (bridge_clk),
     .core_rst_n        (core_rst_sync_n),
+    .core_rst_fab_n    (core_rst_fab_n),
     .core_gate_enable  (bridge_enable),
     .command_decode    (command_decode),
     .start             (start),

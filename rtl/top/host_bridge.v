@@ -4,6 +4,7 @@ module host_bridge (
   input  wire         core_clk,
   input  wire         core_gated_clk,
   input  wire         core_rst_n,
+  input  wire         core_rst_fab_n,
   output wire         core_gate_enable,
   output wire         command_decode,
   input  wire         start,
@@ -56,11 +57,11 @@ module host_bridge (
   wire        core_resp_err;
   wire [31:0] core_resp_rdata;
   wire        core_ready_core;
-  wire        fab_up;
 
   host_bridge_fab u_fab (
     .clk             (fab_clk),
     .rst_n           (fab_rst_n),
+    .core_rst_n      (core_rst_fab_n),
     .start           (start),
     .start_kind      (start_kind),
     .start_write     (start_write),
@@ -70,7 +71,6 @@ module host_bridge (
     .resp_err        (resp_err),
     .resp_rdata      (resp_rdata),
     .core_ready      (core_ready),
-    .fab_up          (fab_up),
     .req_toggle      (req_toggle),
     .req_kind        (req_kind),
     .req_write       (req_write),
@@ -92,7 +92,6 @@ module host_bridge (
     .rst_n             (core_rst_n),
     .gate_enable       (core_gate_enable),
     .command_decode    (command_decode),
-    .fab_up            (fab_up),
     .req_toggle        (req_toggle),
     .req_kind          (req_kind),
     .req_write         (req_write),

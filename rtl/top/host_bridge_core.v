@@ -4,7 +4,6 @@ module host_bridge_core (
   input  wire         rst_n,
   output wire         gate_enable,
   output wire         command_decode,
-  input  wire         fab_up,
   input  wire         req_toggle,
   input  wire [1:0]   req_kind,
   input  wire         req_write,
@@ -58,22 +57,16 @@ module host_bridge_core (
   localparam [2:0] DUMP_CYCLES = 3'd3;
   localparam [2:0] READY_CYCLES = 3'd7;
 
-  // crossings into the core
+  // crossings into the core; the fabric reset does not reach this half,
+  // and the core reset clears the request toggle at its source as it
+  // clears req_seen and ack_toggle here
   wire req_sync;
-  wire fab_live;
 
   sync_2ff u_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (req_toggle),
     .q     (req_sync)
-  );
-
-  sync_2ff u_fab_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (fab_up),
-    .q     (fab_live)
   );
 
   sync_2ff u_cal_sync (
@@ -102,7 +95,7 @@ module host_bridge_core (
 
   // the bridge's clock runs for a new request, through the access it starts
   // and its strobes, and while the core half is not ready
-  assign gate_enable = (req_sync != req_seen) | (state != STATE_IDLE) | ~core_ready | ~fab_live;
+  assign gate_enable = (req_sync != req_seen) | (state != STATE_IDLE) | ~core_ready;
   assign command_decode = state == STATE_DECODE;
 
   // commands act at the edge that ends the decode cycle
@@ -127,16 +120,6 @@ module host_bridge_core (
 
   always @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= STATE_IDLE;
-      req_seen <= 1'b0;
-      ack_toggle <= 1'b0;
-      resp_err <= 1'b1;
-      core_ready <= 1'b0;
-      count <= READY_CYCLES;
-      hst_valid <= 4'd0;
-      host_wake <= 4'd0;
-      dump_rd_valid <= 4'd0;
-    end else if (!fab_live) begin
       state <= STATE_IDLE;
       req_seen <= 1'b0;
       ack_toggle <= 1'b0;

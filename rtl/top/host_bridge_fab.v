@@ -1,6 +1,7 @@
 module host_bridge_fab (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        core_rst_n,
   input  wire        start,
   input  wire [1:0]  start_kind,
   input  wire        start_write,
@@ -10,7 +11,6 @@ module host_bridge_fab (
   output reg         resp_err,
   output reg  [31:0] resp_rdata,
   output wire        core_ready,
-  output reg         fab_up,
   output reg         req_toggle,
   output reg  [1:0]  req_kind,
   output reg         req_write,
@@ -26,14 +26,12 @@ module host_bridge_fab (
   output wire [19:0] fail
 );
 
-  // out of reset, as a level from a flop for the core half's synchronizer
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fab_up <= 1'b0;
-    end else begin
-      fab_up <= 1'b1;
-    end
-  end
+  // rst_n is the fabric reset. core_rst_n is the core reset, asserted
+  // asynchronously and released on this clock: it clears the request toggle
+  // and this half's copies of the core half's handshake levels in the same
+  // instant as the core half clears their sources, and the fabric reset
+  // leaves all three alone, so neither reset moves a toggle or a level that
+  // the other half still holds.
 
   // core status levels
   genvar i;
@@ -57,28 +55,48 @@ module host_bridge_fab (
     end
   endgenerate
 
-  // handshake
+  // handshake levels from the core half
+  wire ready_sync;
   wire ack_sync;
 
   sync_2ff u_ready_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (core_rst_n),
     .d     (core_ready_core),
-    .q     (core_ready)
+    .q     (ready_sync)
   );
 
   sync_2ff u_ack_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (core_rst_n),
     .d     (ack_toggle),
     .q     (ack_sync)
   );
 
-  reg pending;
+  // the status synchronizers refill in the two cycles after the fabric reset
+  reg [1:0] settle;
 
-  // request fields stay unchanged while the request is open
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 2'b00;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  // a request that the core half has not answered; after a fabric reset it
+  // may be one that this half no longer waits for, whose answer is dropped
+  reg  pending;
+  wire busy = req_toggle ^ ack_sync;
+
+  assign core_ready = settle[1] & ready_sync & (pending | ~busy);
+
+  wire issue = start & core_ready & ~pending;
+
+  // request fields change only when the core half has answered the last
+  // request, and stay unchanged until it answers this one
   always @(posedge clk) begin
-    if (start & ~pending) begin
+    if (issue) begin
       req_kind <= start_kind;
       req_write <= start_write;
       req_addr <= start_addr;
@@ -86,25 +104,29 @@ module host_bridge_fab (
     end
   end
 
-  // the core half is in reset whenever core_ready is low, so this half
-  // clears its toggle with it and the two toggles agree on release
+  always @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      req_toggle <= 1'b0;
+    end else if (issue) begin
+      req_toggle <= ~req_toggle;
+    end
+  end
+
+  // a core reset ends the wait with no answer; the slave answers ERROR on
+  // the fall of core_ready
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_toggle <= 1'b0;
       pending <= 1'b0;
       resp_valid <= 1'b0;
       resp_err <= 1'b0;
       resp_rdata <= 32'd0;
-    end else if (!core_ready) begin
-      req_toggle <= 1'b0;
-      pending <= 1'b0;
-      resp_valid <= 1'b0;
     end else begin
       resp_valid <= 1'b0;
-      if (start & ~pending) begin
-        req_toggle <= ~req_toggle;
+      if (issue) begin
         pending <= 1'b1;
-      end else if (pending & (ack_sync == req_toggle)) begin
+      end else if (pending & ~ready_sync) begin
+        pending <= 1'b0;
+      end else if (pending & ~busy) begin
         pending <= 1'b0;
         resp_valid <= 1'b1;
         resp_err <= core_resp_err;

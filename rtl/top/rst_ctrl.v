@@ -1,9 +1,11 @@
 module rst_ctrl (
   input  wire core_clk,
+  input  wire fab_clk,
   input  wire test_mode,
   input  wire core_rst_n,
   input  wire fab_rst_n,
   output wire core_rst_sync_n,
+  output wire core_rst_fab_n,
   output wire fab_reset_n
 );
 
@@ -12,6 +14,16 @@ module rst_ctrl (
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (core_rst_sync_n)
+  );
+
+  // the core reset as the fabric half of the host bridge takes it: it
+  // clears the request toggle and the copies of the core half's handshake
+  // levels together with their sources, and is released on fab_clk
+  reset_sync u_core_reset_fab (
+    .clk        (fab_clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_rst_fab_n)
   );
 
   // the bus master's system releases fab_rst_n on a fab_clk edge, as
