@@ -169,7 +169,7 @@ Dealing and sequence check
 Bin ``b`` is dealt to partition ``p = b mod 4``, into slot ``s = b / 4``
 (0 to 63). A partition is busy for 8 cycles after a bin is dealt to it: a
 bin accepted at edge ``n`` occupies its partition at edges ``n`` to
-``n + 7``.
+``n + 7``. A dropped bin does not make its partition busy.
 
 * An accepted bin whose partition is busy is dropped: it gives no result,
   no covariance update and no dump word, and ``STATUS.SEQ_ERR`` is set.
@@ -309,10 +309,9 @@ follows ``DUMP_FULL`` while ``CTRL.IRQ_EN`` is set (Interrupt). The host clears
 A grid step is requested with the ``GRID_STEP`` command. It is refused with
 an ERROR response, and changes nothing, while the core is not in calibration
 mode. It is refused with an ERROR response and sets the sticky
-``STATUS.OVERRUN`` while a step is pending, a dump pass is running or
-``DUMP_FULL`` is set, so an unread dump is never overwritten. Otherwise it
-is accepted with OKAY and ``STATUS.STEP_PENDING`` is set until the next bin
-0.
+``STATUS.OVERRUN`` while ``STEP_PENDING``, ``DUMP_BUSY`` or ``DUMP_FULL``
+is set, so an unread dump is never overwritten. Otherwise it is accepted
+with OKAY and ``STATUS.STEP_PENDING`` is set until the next bin 0.
 
 Register map
 ------------
@@ -358,8 +357,10 @@ get a zero-wait OKAY.
      - read
      - core, through the bridge
 
-Every other address, and a write to ``STATUS``, ``BIST_FAIL`` or a dump
-window, gets an ERROR response and changes nothing.
+A read of ``CMD`` is answered by the fabric, OKAY with 0 and no wait
+state, even while the core is in reset. Every other address, and a write to
+``STATUS``, ``BIST_FAIL`` or a dump window, gets an ERROR response and
+changes nothing.
 
 ``CTRL``
 ~~~~~~~~
@@ -402,6 +403,8 @@ window, gets an ERROR response and changes nothing.
 
 Core bits are levels held in the core domain and sampled through
 synchronizers, so a change in the core shows within 4 fabric cycles.
+After ``fab_rst_n`` rises the core bits may read 0 until ``CORE_READY``
+reads 1.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +456,7 @@ synchronizers, so a change in the core shows within 4 fabric cycles.
    * - 10
      - ``CAL_RESTART``
      - fabric
-     - sticky: a core reset came while ``CTRL.CAL`` was set
+     - sticky: a core reset began while ``CTRL.CAL`` was set
    * - 11
      - ``BIST_ABORTED``
      - fabric
@@ -591,8 +594,8 @@ depends on bins arriving.
 Bus timing
 ~~~~~~~~~~
 
-Fabric registers answer with no wait state. Core accesses (``CMD``, matrix
-and dump windows) cross to the core through the host bridge and answer
+Fabric registers answer with no wait state. Core accesses (``CMD`` writes,
+matrix and dump windows) cross to the core through the host bridge and answer
 within 24 fabric cycles of their address phase, as long as both clocks run.
 An ERROR response takes two cycles, as AHB-Lite requires. ``ahb_hreadyout``
 is high while ``fab_rst_n`` is low.
@@ -611,7 +614,7 @@ and ``in_ready`` reopens when it ends unless ``HOLD`` is set.
 
 MBIST leaves the contents of every macro undefined: the host reloads the
 matrices. It also clears ``STEP_PENDING``, ``DUMP_BUSY`` and ``DUMP_FULL``
-and puts the core in correction mode.
+and puts the core in correction mode as the run starts.
 
 Resets
 ------
@@ -630,32 +633,45 @@ transfer after the reset.
      - Effect
    * - ``core_rst_n`` alone
      - ``in_ready`` and ``res_valid`` fall at once, and results of bins in
-       flight are lost. Partition, sequencer and BIST state are cleared,
-       which puts the core in correction mode; memory contents are kept,
-       except that MBIST in progress leaves them undefined. Core accesses,
-       including one under way, get ERROR until ``CORE_READY`` rises again.
-       ``CAL_RESTART`` is set if ``CTRL.CAL`` is set, and ``BIST_ABORTED`` if
-       a ``BIST_START`` had been answered OKAY and ``BIST_DONE`` not yet
-       seen. A ``BIST_START`` still waiting for its answer gets ERROR, and
-       then ``BIST_ABORTED`` is not set even if the march had begun.
-       ``CTRL`` and ``BIST_END`` are kept.
+       flight are lost. Partition, sequencer and BIST state are cleared, and
+       with them every core bit of ``STATUS`` (``EMPTY`` reads 1), which puts
+       the core in correction mode. Memory contents are kept, except that
+       MBIST in progress leaves them undefined. ``CORE_READY`` falls at once
+       and rises within 10 fabric cycles of the release while ``core_clk``
+       runs. Core accesses get ERROR until it rises, and so does one whose
+       answer the slave has not yet taken, even if it has already acted in
+       the core. ``CAL_RESTART`` is set if ``CTRL.CAL`` is set and
+       ``CORE_READY`` was 1, and ``BIST_ABORTED`` if a ``BIST_START`` had
+       been answered OKAY and ``BIST_DONE`` not yet seen. A ``BIST_START``
+       answered ERROR this way sets no ``BIST_ABORTED``, even if the march
+       had begun. ``CTRL`` and ``BIST_END`` are kept.
    * - ``fab_rst_n`` alone
      - ``CTRL``, ``BIST_END`` and the other fabric sticky bits are cleared
        and ``ahb_irq`` falls. A run under way sets no ``BIST_END`` when it
        ends, since the slave's record of its ``BIST_START`` is cleared too.
        The datapath keeps running; with ``CAL`` now clear the core returns
        to correction mode at the next bin 0. A core access under way is
-       abandoned: it may or may not have taken effect. ``CORE_READY`` is low
-       for up to 10 fabric cycles after ``fab_rst_n`` rises, and core
-       accesses meanwhile get ERROR.
+       abandoned, and it takes effect at most once. ``CORE_READY`` is low
+       for up to 10 fabric cycles after ``fab_rst_n`` rises while
+       ``core_clk`` runs, and core accesses meanwhile get ERROR.
 
-Both halves of the host bridge are reset by either reset, each released
-through its own domain's synchronizer, and the fabric half starts no request
-until both halves are out of reset. Each half is reset asynchronously by its
-own domain's reset, and cleared synchronously within 3 of its own cycles by
-the other domain's synchronized reset, so no asynchronous edge from the
-other domain reaches logic that keeps running. A transfer on the AHB port or on the bin
-port is never accepted while the logic behind it is in reset.
+The two halves of the host bridge pass each request by a request toggle
+and each answer by an acknowledge toggle. Each toggle crosses through a
+two-flop synchronizer, with the request fields or the answer held beside
+it, and the request fields change only when the core half has answered the
+last request. ``core_rst_n`` reaches the fabric half through a second
+synchronizer, in the fabric domain, which test mode bypasses like the
+first. It clears the request toggle and the fabric half's copies of the
+acknowledge toggle and of the core half's ready level at the same instant
+as the core half clears their sources.
+
+``fab_rst_n`` clears only the fabric half's own transfer state and its
+status and fail synchronizers. It does not reach the core half and moves neither
+toggle, so the core half never takes a fabric reset for a request. After a
+fabric reset ``CORE_READY`` reads 0 for two fabric cycles while the status
+synchronizers refill, and stays 0 while a request made before the reset is
+unanswered. That answer is dropped. A transfer on the AHB port or on the
+bin port is never accepted while the logic behind it is in reset.
 
 Where requests meet
 -------------------
@@ -875,20 +891,29 @@ bin's transfer edge and registers the result once more, which makes the
 latency of 15. The dump words of a bin leave on ``dump_valid`` in 8
 consecutive cycles, each word as soon as its old sum has been read.
 
-The top sends a matrix access to a partition only in a cycle in which no
-correction-mode bin reads its store, and sends nothing but BIST commands
-while ``bist_en`` is set.
-
 The partition has three lanes (``LANES`` = 3). The matrix store is a 64-bit
 and a 32-bit macro side by side, read as one 96-bit word at the same
 address. Coefficient ``c = 4*o + i`` of slot ``s`` is held at word
 ``8*s + c / 3`` in lane ``c mod 3``: lane 0 is the low half and lane 1 the
 high half of the 64-bit macro, lane 2 the 32-bit macro. Words ``8*s + 6``
-and ``8*s + 7`` are unused. A correction-mode bin reads the six words of its
-slot in six consecutive cycles, starting two cycles after its ``bin_valid``.
-In calibration mode lanes 0 and 1 form the covariance products over 8
-cycles. The covariance memories are written on port A and read on port B, in
-function and in BIST alike.
+and ``8*s + 7`` are unused. At ``LANES`` = 2, coefficient ``c`` of slot ``s``
+is held at word ``8*s + c mod 8``, in lane ``c / 8`` (lane 0 is the low half
+of the 64-bit macro). A correction-mode bin reads the six words of its slot
+(eight at ``LANES`` = 2) in consecutive cycles, starting two cycles after
+its ``bin_valid``. In calibration mode lanes 0 and 1 form the covariance
+products over 8 cycles. The covariance memories are written on port A and
+read on port B, in function and in BIST alike.
+
+A host access reaches the matrix store 2 cycles after its ``hst_valid`` and
+takes the store ahead of the lanes. The top never sets ``hst_valid`` 0 to 5
+cycles after a correction-mode bin's ``bin_valid``, or 0 to 7 cycles at
+``LANES`` = 2.
+
+The top sends nothing but BIST commands while ``bist_en`` is set. A
+compare sets its ``bist_fail`` flag 5 cycles after its ``bist_valid``, and
+``bist_clear`` acts 2 cycles after it. A clear therefore removes the
+failures of compares issued 4 or more cycles before it, and a set wins over
+a clear in the same cycle.
 
 The partition clock is gated at the core root by the top. A bin dealt to
 partition ``p`` at its transfer edge ``n`` makes the partition's clock give
