@@ -251,7 +251,8 @@ Units
      - four partition clock gates at the core root, scan clock muxes
    * - top
      - ``rst_ctrl``
-     - reset synchronizers for each domain, bypassed in test mode
+     - the core reset's synchronizers for the core and the fabric domain,
+       bypassed in test mode
    * - corr
      - ``bin_capture``
      - bin register and hold, word sequencer, multiplier operands
@@ -700,7 +701,7 @@ Registers keep their asynchronous resets, ``res_valid``, ``res_bin`` and
    * - host bridge, core half
      - state, counters, access strobes, request and response fields
      - a new request toggle after its synchronizer, a state other than idle,
-       the core half not ready, or the fabric half not live
+       or the core half not ready
    * - AHB slave
      - transfer state, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``,
        ``CTRL``, the core access fields
@@ -914,18 +915,28 @@ and the sign-off port check (see ``runs/``).
 Resets
 ------
 
-``core_rst_n`` and ``fab_rst_n`` are each asserted asynchronously and
-released through a synchronizer in their own domain in ``rst_ctrl``. In test
-mode the synchronizers are bypassed, so the tester controls reset directly.
+``core_rst_n`` and ``fab_rst_n`` are each asserted asynchronously.
+``core_rst_n`` is released through a synchronizer in ``rst_ctrl`` in the
+core domain, and through a second one in the fabric domain for the fabric
+half of the host bridge. In test mode both are bypassed, so the tester
+controls the core reset directly. ``fab_rst_n`` is released on a rising edge
+of ``fab_clk`` by the bus, as AHB-Lite requires, and reaches the fabric
+registers directly.
+
 The synchronized core reset feeds the top's core logic and the four
 partitions' ``core_rst_n`` ports. Its release is timed at the grade's core
 period (recovery and removal), the path from the ``core_rst_n`` port to its
-synchronizer is bounded by the same period, and at the partition it is
+synchronizers is bounded by the same period, and at the partition it is
 budgeted like any partition port. The partition clocks run during reset and
 for 16 cycles after it, so every partition flop sees the release on a
-running clock. Both halves of the host bridge are reset by
-either reset. The behaviour of each reset alone is given in the interface
-specification.
+running clock.
+
+In the host bridge the core reset clears the request toggle and the fabric
+half's copies of the acknowledge toggle and of ``core_ready`` at the same
+instant as the core half clears their sources. The fabric reset clears only
+the fabric half's own transfer state and does not reach the core half or
+move either toggle. The behaviour of each reset alone is given in the
+interface specification.
 
 Power
 -----
