@@ -466,6 +466,155 @@ cycle of a dump pass in one partition (top draw, 21,614 samples against the
 plan's 20,480) and matrix reads of words 6 and 7 (partition draw, 8,192
 against 6,144 in the first correction pass).
 
+Reset cases
+-----------
+
+A third bench of the top, ``brachium_reset_tb``
+(``tests/brachium_reset_tb.sv``), drives fabric resets that meet the host
+bridge where the other benches do not: with ``core_clk`` stopped after a
+core access has been answered, and for a single fabric edge with
+``core_clk`` running. It is written from the interface specification
+(Register map, ``STATUS``, ``CMD``, Bus timing, MBIST and Resets) and judges
+the ports alone. Sign-off runs it as an extra bench, so its runs count for
+coverage and mutants while working, and not at a release.
+
+The bench keeps the gating bench's clocks and driving style. ``fab_clk``
+runs at 16.667 ns with a phase offset of 2.719 ns and ``core_clk`` at the
+period given by ``+period_ns``. Bins and AHB-Lite address phases are driven
+at falling edges, and transfers are single, with random ``hburst`` and
+``hprot``. The bench can also stop ``core_clk`` low and stretch one of its
+low phases. A power-up asserts both resets for 12 core cycles, releases
+``fab_rst_n`` 0.3 to 3 ns after a rising edge of ``fab_clk`` and
+``core_rst_n`` 1 to 6 core cycles later, and reads ``STATUS`` until
+``CORE_READY`` is set. Before the first power-up the core reset is pulsed
+once for 4 core cycles. From a random start the core reset synchronizer's
+output can begin low, and registers behind a stopped clock gate then see no
+reset edge in simulation. Without the pulse, ``CORE_READY`` did not rise
+within 100 reads after the first power-up in 2 of 70 random start states.
+
+A failed check does not end a run. Each run counts its failures over all
+its resets, prints the counts, and ends with ``BENCH FAIL`` if any check
+failed.
+
+Two kinds of fabric reset are used:
+
+* A stopped-clock reset. ``core_clk`` stops low 1 to 4 fabric cycles after
+  the last ``STATUS`` read. ``fab_rst_n`` is asserted 1 to 4 fabric cycles
+  later, held for 2 to 5 fabric cycles and released 0.3 to 2 ns after a
+  rising edge of ``fab_clk``. ``core_clk`` runs again 3 to 20 fabric cycles
+  after the release. The host makes no transfer while the clock is stopped.
+* A one-edge reset. ``fab_rst_n`` is asserted 0.4 to 5.2 ns before a rising
+  edge of ``fab_clk``, which is less than a third of a fabric cycle, and
+  released 0.3 to 1.5 ns after that edge, so it covers that edge alone.
+  Before each reset one low phase of ``core_clk`` is stretched so that the
+  assertion falls ``(k + 0.5) / N`` of a core period after a rising edge of
+  ``core_clk``. A sweep takes ``k`` from 0 to ``N - 1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``bist_stop``
+     - Six rounds of a power-up, ``BIST_START`` answered OKAY, ``STATUS``
+       read until ``BIST_DONE`` is set, and a stopped-clock reset. Then a
+       power-up and a sweep with ``N`` = 16, in which every reset follows a
+       ``BIST_START`` answered OKAY at once.
+     - After each stopped-clock reset, 30 back-to-back ``STATUS`` reads from
+       the clock's return. ``CORE_READY`` is set in one of them, every read
+       with ``CORE_READY`` set shows ``BIST_BUSY`` clear and ``BIST_DONE``
+       set, and ``in_ready`` is high in every core cycle up to 10 core cycles
+       after the last read. In the sweep, once the march has ended,
+       ``in_ready`` is high for 100 core cycles and ``BIST_BUSY`` is clear.
+   * - ``seq_stop``
+     - Six rounds of a power-up, ``SEQ_CLEAR`` answered OKAY, bins 0 and 2,
+       ``STATUS`` read until ``SEQ_ERR`` and ``EMPTY`` are set, and a
+       stopped-clock reset.
+     - As in ``bist_stop``, with ``SEQ_ERR`` set in every read.
+   * - ``step_stop``
+     - Six rounds of a power-up, ``CTRL.CAL`` set and a bin 0 20 core
+       cycles later (a fresh pass), ``GRID_STEP`` answered OKAY, ``STATUS``
+       read until ``STEP_PENDING`` is set, and a stopped-clock reset.
+     - As in ``bist_stop``, with ``OVERRUN`` clear and ``STEP_PENDING`` set
+       in every read.
+   * - ``edge_ready``
+     - A power-up and a bin 0 with ``CTRL.CAL`` set, which leaves the core
+       in calibration mode, then two sweeps with ``N`` = 32. After each
+       release ``STATUS`` is read back to back. The transfer right after the
+       first read with ``CORE_READY`` set is ``SEQ_CLEAR`` after even resets
+       and a matrix write after odd ones, and the reads go on to 20 fabric
+       cycles after the release.
+     - ``CORE_READY`` reads 1 within 10 fabric cycles of the release and
+       never 0 after that, the access is answered OKAY, and ``in_ready`` is
+       high throughout.
+   * - ``edge_cal``
+     - A power-up, then two sweeps with ``N`` = 32. The first transfer after
+       each release writes 0x11 to ``CTRL`` (``CAL`` and ``IRQ_ERR``), and
+       ``STATUS`` is read 12 fabric cycles after the release.
+     - That read shows ``CAL_RESTART`` clear and ``CORE_READY`` set,
+       ``ahb_irq`` is low in every fabric cycle from the release to the read,
+       and ``in_ready`` is high throughout.
+
+Each run was made with its sign-off seed at 8.333 ns and at 7.143 ns on the
+RTL of c6c1141, which mends the host bridge's reset handshake, and on that
+of eacd36d, the same design before the mend. All five runs pass on c6c1141
+and fail on eacd36d. The five runs take about 1 s together on c6c1141, of
+which ``bist_stop`` takes 0.9 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Run
+     - eacd36d
+     - c6c1141
+   * - ``bist_stop``
+     - 6 of 6 stopped-clock resets failed at both periods, each with a
+       second march. ``in_ready`` fell 4 core cycles after the clock
+       returned and stayed low for the rest of the window, and ``STATUS``
+       read 0x000000A2 (``BIST_BUSY`` set, ``BIST_DONE`` clear) in 27 or 28
+       of the 30 reads, every read from the third or fourth on. The sweep
+       found no second march in 16 resets.
+     - 0 of 6, and 0 of 16 in the sweep
+   * - ``seq_stop``
+     - 6 of 6 failed at both periods, with ``SEQ_ERR`` read 0 (0x00000082)
+       from the third or fourth read on.
+     - 0 of 6
+   * - ``step_stop``
+     - 6 of 6 failed at both periods, with ``OVERRUN`` read 1 (0x00000287)
+       from the third or fourth read on.
+     - 0 of 6
+   * - ``edge_ready``
+     - ``CORE_READY`` read 1, 0, 1 after 45 of 64 resets at 8.333 ns and
+       18 of 64 at 7.143 ns, and the access after the first 1 was answered
+       ERROR after the same resets. ``CORE_READY`` first read 1 at most 8
+       fabric cycles after a release.
+     - 0 of 64 at both periods, ``CORE_READY`` first read 1 at most 3
+       fabric cycles after a release
+   * - ``edge_cal``
+     - ``CAL_RESTART`` read 1 and ``ahb_irq`` was high after 42 of 64
+       resets at 8.333 ns and 15 of 64 at 7.143 ns.
+     - 0 of 64 at both periods
+
+The one-edge resets that failed on eacd36d were those with no rising edge
+of ``core_clk`` between the assertion and the fabric edge. Over four seeds
+of ``edge_ready`` and ``edge_cal`` at 8.333 ns, every such reset failed
+(343 of 512) and no other did. At 7.143 ns, 154 of the 324 such resets
+failed, and again no other did. The sweep after ``BIST_START`` passes on
+both commits, so it shows nothing about the mend. Every one of its resets
+falls within the march that the command started.
+
+The bench was also run from random start states (Verilator's
+``+verilator+rand+reset+2``) with 60 seeds at 8.333 ns and 40 at 7.143 ns on
+c6c1141, where every run passed, and with 30 and 20 seeds on eacd36d, where
+every run failed. There the stopped-clock runs failed 6 of 6 resets with
+every seed, ``edge_ready`` 38 to 47 of 64 at 8.333 ns and 12 to 22 at
+7.143 ns, and ``edge_cal`` 40 to 48 and 13 to 22. The gate-level runs of
+sign-off were not made, because this checkout has no synthesized or routed
+netlist.
+
 Partition clock groups
 ----------------------
 

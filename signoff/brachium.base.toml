@@ -18,3 +18,9 @@ gds = "build/brachium/final.gds"
 top = "brachium_gating_tb"
 files = ["model/brachium_model.sv", "tb/sram_fault_pkg.sv", "tests/brachium_gating_tb.sv"]
 plusargs = ["+test=gaps +seed=11", "+test=ahb +seed=12", "+test=dump_read +seed=13", "+test=mbist_after_dump +seed=14"]
+
+# fabric resets of the host bridge with core_clk stopped, and one fabric edge long
+[[extra_bench]]
+top = "brachium_reset_tb"
+files = ["model/brachium_model.sv", "tb/sram_fault_pkg.sv", "tests/brachium_reset_tb.sv"]
+plusargs = ["+test=bist_stop +seed=21", "+test=seq_stop +seed=22", "+test=step_stop +seed=23", "+test=edge_ready +seed=24", "+test=edge_cal +seed=25"]
