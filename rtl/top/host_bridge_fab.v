@@ -93,10 +93,12 @@ module host_bridge_fab (
 
   wire issue = start & core_ready & ~pending;
 
-  // request fields change only when the core half has answered the last
-  // request, and stay unchanged until it answers this one
+  // the slave starts a core access only while core_ready is high, so the
+  // fields never change under a request that the core half has not
+  // answered; their enable reads no register of the core reset, so that
+  // synthesis can gate them
   always @(posedge clk) begin
-    if (issue) begin
+    if (start & ~pending) begin
       req_kind <= start_kind;
       req_write <= start_write;
       req_addr <= start_addr;
