@@ -30,10 +30,11 @@ covers each row is named in the test plan (``doc/verification.rst``).
        access that was never issued, the first access after release returns
        stale data, and a core reset after a grid step repeats the step.
      - serious
-     - Either reset resets both halves, each released through its own
-       synchronizer. The fabric half starts no request until both halves are
-       out of reset, and core status crosses as levels.
-     - bench ``core_reset``, ``fab_reset``
+     - The core reset clears both toggles and the fabric half's copies of
+       the core half's levels at once, through a synchronizer in each
+       domain, and the fabric reset clears only the fabric half's own
+       transfer state (rows B1 and B2). Core status crosses as levels.
+     - bench ``core_reset``, ``fab_reset``; reset bench
    * - R3
      - MBIST entry and exit waited for bin 0. With no traffic the march never
        starts. In traffic the exit waits for a bin 0 that cannot be accepted
@@ -183,7 +184,7 @@ covers each row is named in the test plan (``doc/verification.rst``).
      - serious
      - ``fab_rst_n`` is released on a ``fab_clk`` edge, as AHB-Lite requires
        of ``HRESETn``, and is timed as a bus input; the fabric domain takes
-       it without a synchronizer. The core domain still sees it through one.
+       it without a synchronizer, and the core domain does not see it.
      - bench ``fab_reset``, early sign-off of the top (constraints)
    * - C1
      - ``in_stage`` gated on an accepted transfer, with no port allowed in an
@@ -428,9 +429,9 @@ covers each row is named in the test plan (``doc/verification.rst``).
        ``ahb_irq`` register on the ungated fabric clock with the other
        status registers, the new ``CTRL`` bits on the gated clock with
        ``CTRL``.
-     - ECO bench runs ``irq`` and ``irq_reset``, with ``ahb_hsel`` low from
-       the command until ``ahb_irq`` rises, on the patched RTL and the ECO
-       netlist (sign-off ``bench`` and ``gatesim`` at ``brachium-eco1``)
+     - bench runs ``irq`` and ``irq_reset``, with ``ahb_hsel`` low from
+       the command until ``ahb_irq`` rises, on the RTL and the routed
+       netlist (sign-off ``bench`` and ``gatesim``)
    * - E2
      - With ``IRQ_BIST`` following the level ``BIST_DONE``, which only a
        ``BIST_START`` clears, a host that masked ``IRQ_BIST`` after its boot
@@ -442,7 +443,7 @@ covers each row is named in the test plan (``doc/verification.rst``).
        when a run whose ``BIST_START`` was answered OKAY ends, cleared by
        ``CLEAR`` bit 12 and by ``fab_rst_n``, or ``BIST_ABORTED``.
        ``BIST_DONE`` is no source.
-     - ECO bench run with two marches, ``IRQ_BIST`` set before the second
+     - bench run ``irq`` with two marches, ``IRQ_BIST`` set before the second
        ``BIST_START`` and again in the transfer after it, and no interrupt
        before the second run ends
    * - E3
@@ -458,9 +459,37 @@ covers each row is named in the test plan (``doc/verification.rst``).
        bench changes are patches in ``eco/``, and the released sources
        rebuild release 1.5's top as the start. The moved connections
        include the chain's scan input.
-     - ``make signoff`` with SIGNOFF PASS at ``brachium-eco1`` and
-       ``brachium-eco1-140``, each goal with its figure in the report; the
-       start's final DEF byte for byte release 1.5's (``runs/026``)
+     - ``make signoff`` at ca8e2f7 with SIGNOFF PASS at ``brachium-eco1``
+       and ``brachium-eco1-140``, each goal with its figure in the report;
+       the start's final DEF byte for byte release 1.5's (``runs/026``)
+   * - B1
+     - A fabric reset cleared the request toggle and the fabric half's
+       out-of-reset level together, and the core half took them through
+       separate synchronizers. Where it saw the toggle change first, or
+       never saw the level low because ``core_clk`` was stopped through the
+       reset, it decoded the last request again: a ``BIST_START`` answered
+       before the reset ran a second march, a ``SEQ_CLEAR`` cleared a later
+       ``SEQ_ERR``, a ``GRID_STEP`` set ``OVERRUN``.
+     - serious
+     - The fabric reset moves neither toggle. Only the core reset clears
+       them, on both sides at once, through a synchronizer of
+       ``core_rst_n`` in each domain. The core half no longer looks at the
+       fabric reset.
+     - reset bench runs with ``core_clk`` stopped through a fabric reset
+       after ``BIST_START``, ``SEQ_CLEAR`` and ``GRID_STEP``
+   * - B2
+     - After a fabric reset shorter than a core cycle the fabric half took
+       the core half's ``core_ready`` from before the reset, so
+       ``CORE_READY`` read 1, then 0 when the core half reacted, then 1.
+       The fall counted as a core reset: ``CAL_RESTART`` was set while
+       ``CTRL.CAL`` was set, and an access made at the first 1 got ERROR.
+     - serious
+     - The fabric half's copy of ``core_ready`` is cleared by the core reset
+       alone, and the core half keeps ``core_ready`` through a fabric reset.
+       ``CORE_READY`` rises once the status synchronizers have refilled and
+       any request made before the reset has been answered.
+     - reset bench runs with one-edge fabric resets at every phase against
+       ``core_clk``
 
 Rows S1 to S3 were found later by reading the plan, and the interface
 specification (``doc/interface.rst``) settles them. Rows L1 to L4 come from
@@ -477,4 +506,6 @@ partition's register clock gating for release 1.5, with the runs ``023``
 (release 1.4's power split), ``024`` (the gated partition's layout and
 sign-off) and ``025`` (release 1.5). Rows E1 to E3 come from the review of the
 interrupt change of release 1.6, taken as the ECO ``eco1`` on release 1.5's
-routed top (``runs/026``).
+routed top (``runs/026``). Rows B1 and B2 are faults of the host bridge's
+reset handling found at the ports of release 1.6 and mended in release 1.7
+(``runs/028``).

@@ -886,13 +886,6 @@ and scan maps to the same folder. The hand-off target clears the folder
 first, so the maps are made after it. The block's sign-off state is given
 in the README.
 
-``make signoff`` builds the hand-off of the top with ECO ``eco1``
-(``TOP_LEVEL=brachium-eco1``), so the top's files come from the database in
-``build/brachium-eco1`` and from the sign-off runs ``brachium-eco1`` and
-``brachium-eco1-140``. They keep the cell's name ``brachium``, so the chip's
-references stay as they are, and the manifest's ``top level`` line names the
-layout they were built from.
-
 Both speed grades are signed off on one layout, so the GDS, LEF, Liberty,
 netlists and SPEF come once. The SPEF is the extraction of the 120 MHz
 sign-off runs, and the manifest records for each level and corner that the
@@ -1087,15 +1080,6 @@ Make targets
 SG13G2 kit and the OpenROAD flow platform are read where the machine
 installs them (``$PDK_ROOT``, ``$FLOW_HOME``). The other targets are these.
 
-The own checks, the maps, the case runs and the hand-off judge the top that
-``TOP_LEVEL`` names: ``brachium``, the release top, by default, or
-``brachium-eco1``, which ``make signoff`` gives them. The layout is then
-read from ``build/brachium-eco1``, the sign-off runs are ``brachium-eco1``
-and ``brachium-eco1-140``, and the simulations read the patched AHB slave
-that ``make eco1-sources`` writes. Since the ECO has no place stage, its
-floorplan check reads its final DEF and scan map, and its reset check adds
-the routed netlists, which hold the ECO's gates.
-
 .. list-table::
    :header-rows: 1
 
@@ -1111,15 +1095,6 @@ the routed netlists, which hold the ECO's gates.
        fill and GDS
    * - ``views-corr-final``
      - the routed partition's LEF and Liberty, which the top reads
-   * - ``eco1-sources``
-     - copies of the AHB slave and the bench in ``build/eco1`` with the
-       patches of ``eco/`` applied
-   * - ``synth-brachium-eco1``
-     - the patched RTL synthesized with the top's settings, the ECO's
-       reference netlist
-   * - ``eco1-brachium``, ``gds-brachium-eco1``
-     - the ECO stage on release 1.5's routed top, then fill, GDS, final
-       views and a picture (``build/brachium-eco1``)
    * - ``handoff``
      - ``build/handoff/``: GDS, LEF, Liberty, netlists and SPEF of both
        levels, SDC of both levels for each speed grade and mode at slow and

@@ -1356,70 +1356,31 @@ Derived figures
      - 750
      - 134 flops
 
-ECO eco1
---------
+Interrupt registers
+-------------------
 
-Release 1.6 is release 1.5 with the ECO ``eco1``, which gives the host
-interrupts for the end of an MBIST run, its abort by a core reset and the
-error bits (``doc/interface.rst``, Interrupt). The change is a few gates in
-the AHB slave, asked for after layout freeze, so it is taken on release
-1.5's routed top in place of a new run of the top from its RTL, which would
-move every cell and reopen a signed-off closure. The partitions, the
-outline, the pins, the floorplan, the power grid and every placed cell of
-the top stay as released. Only the cells that the change adds and the
-wires of the nets that it touches are new, and the sign-off levels
-``brachium-eco1`` and ``brachium-eco1-140`` hold the result to the top's
-limits with a ``[frozen]`` table.
-
-The released RTL, bench, model and scripts are kept as they are, so that
-``make`` rebuilds release 1.5's routed top byte for byte as the ECO's
-start. The RTL change (``eco/ahb_slave.patch``) and the bench's change
-(``eco/bench.patch``) are applied to a copy in the build folder by ``make
-eco1-sources``. The patched RTL is synthesized with the top's settings into
-the reference netlist, which equivalence reads and whose register names the
-new registers take. The ECO stage (``flow/brachium/eco1.tcl``) then edits
-the routed top and ``flow/brachium/eco1_finish.tcl`` fills it, streams the
-GDS and writes the final views.
+The host's interrupts for the end of an MBIST run, its abort by a core
+reset and the error bits (``doc/interface.rst``, Interrupt) take three
+registers in the AHB slave. Release 1.6 added them as the ECO ``eco1`` on
+release 1.5's routed top (``eco/README.rst``, ``runs/026``). Since release
+1.7 they are part of the RTL, and the top is laid out with them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Register added
+   * - Register
      - Clock
      - Reset
    * - ``CTRL.IRQ_BIST`` (``ctrl[3]``), ``CTRL.IRQ_ERR`` (``ctrl[4]``)
-     - the slave's gated clock, below the inferred gate of ``CTRL``'s write
-       strobe, on the leaf of ``ctrl[2:0]``
+     - the slave's gated clock, with ``ctrl[2:0]``
      - ``fab_rst_n``
    * - ``STATUS.BIST_END`` (``bist_end``)
      - the ungated fabric clock, with the slave's status registers, so that
        a run's end sets it while the bus is idle
      - ``fab_rst_n``
 
-The ``ahb_irq`` register keeps its place on the ungated fabric clock and
-takes the two new terms beside ``IRQ_EN`` and ``DUMP_FULL``. The read data
-register takes the new bits of ``CTRL`` and ``STATUS`` through an OR beside
-its old next state. Because that register holds its value on every edge of
-its clock that loads nothing, each read select is the whole condition of a
-register read (an accepted word read of address 0 or 4 with no core access
-under way), not the register index alone.
-
-The stage finds every pin it connects to by query, from the ports' input
-buffers and the registers' names. It adds 28 cells (three scan flops, two
-read-back multiplexers and a copy of the write strobe that keeps the strobe
-at 8 loads, ten gates of the read selects, five of ``BIST_END``'s next
-state, three at the read data and four for the interrupt). Each cell is
-placed on a run of fill cells beside the registers that it connects to,
-whose widths add up exactly to its own, so that no start cell moves and no
-fill has to be added. Those fill cells are taken out and listed in the
-``[frozen]`` table. Five existing connections move: the ``D`` inputs of
-``hrdata[3]``, ``hrdata[4]``, ``hrdata[12]`` and of the ``ahb_irq``
-register, and the scan input of ``write_ctrl``, which follows the new flops
-in the fabric chain. The new flops go after ``ctrl[2]`` in that chain
-(chain 15), which grows from 210 to 213 flops, and the scan map is
-rewritten with them. The stage destroys the wires of the touched nets
-only, routes them incrementally, and checks antennas. Its figures are in
-``runs/026-eco1.rst``.
+The ``ahb_irq`` register is on the ungated fabric clock and ORs the three
+terms of ``IRQ_EN``, ``IRQ_BIST`` and ``IRQ_ERR``.
 
 References
 ----------

@@ -319,22 +319,19 @@ with an error. A watchdog ends a run that does not finish in its time.
 The runs and their seeds are listed in the design description
 (``design.json``).
 
-ECO eco1
-~~~~~~~~
+Interrupt runs
+~~~~~~~~~~~~~~
 
-The ECO's bench is the released bench with ``eco/bench.patch`` applied, and
-its design description is ``designs/brachium-eco1.json``. The patch changes
-only what the new bits need: the ``CTRL`` mirror holds bits 4:0 (writes
-keep random values in bits 31:5), the read-back of ``CTRL`` and ``STATUS``
-expects the new bits and zero above them, ``BIST_END`` is kept as a fabric
-sticky bit armed by a ``BIST_START`` answered OKAY, and the ``ahb_irq``
-check computes the three terms, with each enable exact to the fabric cycle
-and each core source within its synchronizer's window. Every released run
-and check stays, and two runs are added. ``eco/gating_bench.patch`` widens
-the gating bench's ``CTRL`` mirror to five bits in the same way and reads
-``STATUS`` as zero above bit 12. Without it three of its four runs fail on
-the patched slave, which now reads back bits 3 and 4 of its random writes
-and sets bit 12 after a march.
+Release 1.6 added the interrupt enables and ``BIST_END`` as the ECO
+``eco1`` (``eco/README.rst``), and the bench took the change as a patch.
+The bench has held it since release 1.7. Its ``CTRL`` mirror holds bits 4:0
+(writes keep random values in bits 31:5), the read-back of ``CTRL`` and
+``STATUS`` expects the new bits and zero above them, ``BIST_END`` is kept as
+a fabric sticky bit armed by a ``BIST_START`` answered OKAY, and the
+``ahb_irq`` check computes the three terms, with each enable exact to the
+fabric cycle and each core source within its synchronizer's window. The
+gating bench's ``CTRL`` mirror is five bits wide in the same way, and it
+reads ``STATUS`` as zero above bit 12. Two runs cover the interrupt.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +364,7 @@ and sets bit 12 after a march.
        by ``core_rst_n``, the first access answered OKAY.
      - Resets, Interrupt
 
-The new checks were seen to fail on broken copies of the patched slave,
+The interrupt checks were seen to fail on broken copies of the slave,
 built and run outside the repository: 19 of 21 copies failed the bench.
 Among them were ``IRQ_ERR`` without ``CAL_RESTART``, ``OVERRUN`` or
 ``SEQ_ERR``, ``IRQ_BIST`` without ``BIST_ABORTED``, ``BIST_END`` set by the
@@ -847,18 +844,6 @@ without reaching inside the design.
 
    * - Mutant
      - Reason
-   * - host bridge, the core half's ready flag never reset
-     - The flag is also cleared while the fabric-up synchronizer is in
-       reset, so it falls one core cycle after ``core_rst_n`` instead of at
-       once. ``CORE_READY`` reaches the fabric through a synchronizer, and one
-       core cycle is inside the window in which an access under way at the
-       reset may still be answered OKAY. The held core resets still check that
-       ``CORE_READY`` reads 0 and core accesses get ERROR while the reset
-       lasts.
-   * - host bridge, the ready condition of ``req_seen`` stuck at 1
-     - While the core half counts towards ``CORE_READY``, the fabric half
-       already sees ``CORE_READY`` low and holds its request toggle at 0, so
-       ``req_seen`` keeps the same value with or without the mutant.
    * - coefficient store and covariance read enables held on, matrix
        reads issued for the unused words 6 and 7 of a slot
      - The extra reads fall inside a bin's own busy window, where host
@@ -905,8 +890,8 @@ without reaching inside the design.
        catches it, because the host gate then stays open outside its
        window (``check-clock-groups-selftest``, case ``captured``).
    * - a lane's sum stage gate enable with its word limit stuck at 1
-       (``step < 3'd6``, control draw at ``brachium-eco1``; set aside at
-       release 1.5)
+       (``step < 3'd6``, control draw of the top with the interrupt
+       registers; set aside at release 1.5)
      - The gate also opens for words 6 and 7 of a correction bin, whose
        sums no stage uses, so the ports do not change. ``check-clock-groups``
        fails it: with that enable in a copy of ``cmac_lane.v`` (every lane),
