@@ -475,8 +475,9 @@ covers each row is named in the test plan (``doc/verification.rst``).
        them, on both sides at once, through a synchronizer of
        ``core_rst_n`` in each domain. The core half no longer looks at the
        fabric reset.
-     - reset bench runs with ``core_clk`` stopped through a fabric reset
-       after ``BIST_START``, ``SEQ_CLEAR`` and ``GRID_STEP``
+     - reset bench runs ``bist_stop``, ``seq_stop`` and ``step_stop``
+       (``core_clk`` stopped through a fabric reset after ``BIST_START``,
+       ``SEQ_CLEAR`` and ``GRID_STEP``)
    * - B2
      - After a fabric reset shorter than a core cycle the fabric half took
        the core half's ``core_ready`` from before the reset, so
@@ -488,8 +489,8 @@ covers each row is named in the test plan (``doc/verification.rst``).
        alone, and the core half keeps ``core_ready`` through a fabric reset.
        ``CORE_READY`` rises once the status synchronizers have refilled and
        any request made before the reset has been answered.
-     - reset bench runs with one-edge fabric resets at every phase against
-       ``core_clk``
+     - reset bench runs ``edge_ready`` and ``edge_cal`` (one-edge fabric
+       resets at every phase against ``core_clk``)
 
 Rows S1 to S3 were found later by reading the plan, and the interface
 specification (``doc/interface.rst``) settles them. Rows L1 to L4 come from

@@ -7,6 +7,25 @@ bars, runs every own check and builds the hand-off. A release is named by
 its commit. The table of releases and the state of the current one are in the
 README, and the record of every run in ``runs/``.
 
+Release 1.7
+-----------
+
+Release 1.7 takes the interrupt registers of release 1.6 into the RTL and
+the testbench and mends the host bridge's reset handshake
+(``doc/design_review.rst``, rows B1 and B2). A fabric reset no longer moves
+either handshake toggle and no longer reaches the core half, and the core
+reset clears both toggles and the fabric half's copies of the core half's
+levels through a synchronizer in each domain. A third bench of the top,
+``brachium_reset_tb``, drives the fabric resets that showed the faults.
+The partition is release 1.6's, and the top is laid out again from its
+sources with the same floorplan, outline and pins (``runs/028``). The ECO's
+patches, stage scripts and configurations stay in ``eco/``, outside the
+build, and ran at ca8e2f7. The interface specification also states twelve
+behaviours that it had left open.
+
+Release 1.6 and earlier fail today's lock check, since the locked testbench
+now holds the interrupt runs.
+
 Release 1.6
 -----------
 
@@ -25,10 +44,10 @@ own levels ``brachium-eco1`` and ``brachium-eco1-140`` with a ``[frozen]``
 table, and the own checks and the hand-off are built from it. The release
 run is ``runs/027``.
 
-Release 1.5 stays buildable from its commit 87e5f0e. Its lock check fails
-against today's locked limits, which add the two ECO levels' files that it
-lacks. A clone of 87e5f0e with those two files copied into ``signoff/``
-passed CI (``.ci/run``, 16 tests).
+Release 1.5 stayed buildable from its commit 87e5f0e. Its lock check failed
+against release 1.6's locked limits, which added the two ECO levels' files
+that it lacks. A clone of 87e5f0e with those two files copied into
+``signoff/`` passed CI (``.ci/run``, 16 tests).
 
 Release 1.5
 -----------

@@ -358,3 +358,17 @@ corner. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 298,844 and 166,680
+   * - ``028-bridge-reset``
+     - c6c1141, 5de716a
+     - ``brachium`` and ``brachium-140``, flat at both grades
+     - the host bridge's reset mend with the interrupt registers in the
+       RTL, the top laid out again from its sources; the first layout lost
+       17 inferred clock gates, the second regained 7; every check but
+       ``levels`` (a partition report older than the top's sources), every
+       own check, the hand-off and its selftest passed
+     - 120 MHz: top +1.271, flat +1.306; 140 MHz: top +0.081, flat +0.116
+     - 0
+     - top +0.060 (shift), +0.078 (func); flat +0.057 (func)
+     - 0
+     - 0
+     - 167,248 (release 1.6's ECO top 166,680)

@@ -1,86 +1,48 @@
 name,figure,value
 brachium,bench_bins_per_cycle,0.5
-brachium,bench_cycles,93578
+brachium,bench_cycles,93574
 brachium,bench_latency_cycles,15
 brachium,bench_mbist_cycles,5132
-brachium,bench_power_from_ns,703639
-brachium,bench_power_to_ns,720705
-brachium,cell_area_um2,166208
+brachium,bench_power_from_ns,703605
+brachium,bench_power_to_ns,720671
+brachium,cell_area_um2,167248
 brachium,core_area_um2,2.03983e+06
 brachium,die_area_um2,8.55874e+06
 brachium,excepted_endpoints,820
 brachium,exceptions,12
-brachium,hold_slack_ns,0.038959
+brachium,hold_slack_ns,0.059705
 brachium,max_delays_ns,8.333
 brachium,period_ns,8.333
-brachium,power_mw,111.245
-brachium,setup_slack_ns,1.32943
-brachium,synth_cells,4666
-brachium,timed_endpoints,14247
-brachium,wire_length_um,2.31799e+06
+brachium,power_mw,111.834
+brachium,setup_slack_ns,1.27106
+brachium,synth_cells,4740
+brachium,timed_endpoints,14252
+brachium,wire_length_um,2.31554e+06
 brachium-140,bench_bins_per_cycle,0.5
-brachium-140,bench_cycles,93578
+brachium-140,bench_cycles,93574
 brachium-140,bench_latency_cycles,15
 brachium-140,bench_mbist_cycles,5132
-brachium-140,bench_power_from_ns,703639
-brachium-140,bench_power_to_ns,720705
-brachium-140,cell_area_um2,166208
+brachium-140,bench_power_from_ns,703605
+brachium-140,bench_power_to_ns,720671
+brachium-140,cell_area_um2,167248
 brachium-140,core_area_um2,2.03983e+06
 brachium-140,die_area_um2,8.55874e+06
 brachium-140,excepted_endpoints,820
 brachium-140,exceptions,12
-brachium-140,hold_slack_ns,0.038959
+brachium-140,hold_slack_ns,0.059705
 brachium-140,max_delays_ns,7.143
 brachium-140,period_ns,7.143
-brachium-140,power_mw,129.314
-brachium-140,setup_slack_ns,0.139424
-brachium-140,synth_cells,4666
-brachium-140,timed_endpoints,14247
-brachium-140,wire_length_um,2.31799e+06
-brachium-eco1,bench_bins_per_cycle,0.5
-brachium-eco1,bench_cycles,93578
-brachium-eco1,bench_latency_cycles,15
-brachium-eco1,bench_mbist_cycles,5132
-brachium-eco1,bench_power_from_ns,703639
-brachium-eco1,bench_power_to_ns,720705
-brachium-eco1,cell_area_um2,166680
-brachium-eco1,core_area_um2,2.03983e+06
-brachium-eco1,die_area_um2,8.55874e+06
-brachium-eco1,excepted_endpoints,820
-brachium-eco1,exceptions,12
-brachium-eco1,hold_slack_ns,0.03512
-brachium-eco1,max_delays_ns,8.333
-brachium-eco1,period_ns,8.333
-brachium-eco1,power_mw,111.262
-brachium-eco1,setup_slack_ns,1.32932
-brachium-eco1,synth_cells,4692
-brachium-eco1,timed_endpoints,14274
-brachium-eco1,wire_length_um,2.32281e+06
-brachium-eco1-140,bench_bins_per_cycle,0.5
-brachium-eco1-140,bench_cycles,93578
-brachium-eco1-140,bench_latency_cycles,15
-brachium-eco1-140,bench_mbist_cycles,5132
-brachium-eco1-140,bench_power_from_ns,703639
-brachium-eco1-140,bench_power_to_ns,720705
-brachium-eco1-140,cell_area_um2,166680
-brachium-eco1-140,core_area_um2,2.03983e+06
-brachium-eco1-140,die_area_um2,8.55874e+06
-brachium-eco1-140,excepted_endpoints,820
-brachium-eco1-140,exceptions,12
-brachium-eco1-140,hold_slack_ns,0.03512
-brachium-eco1-140,max_delays_ns,7.143
-brachium-eco1-140,period_ns,7.143
-brachium-eco1-140,power_mw,129.331
-brachium-eco1-140,setup_slack_ns,0.139323
-brachium-eco1-140,synth_cells,4692
-brachium-eco1-140,timed_endpoints,14274
-brachium-eco1-140,wire_length_um,2.32281e+06
+brachium-140,power_mw,130.281
+brachium-140,setup_slack_ns,0.081057
+brachium-140,synth_cells,4740
+brachium-140,timed_endpoints,14252
+brachium-140,wire_length_um,2.31554e+06
 corr,bench_bins_per_cycle,0.5
-corr,bench_cycles,93578
+corr,bench_cycles,93574
 corr,bench_latency_cycles,15
 corr,bench_mbist_cycles,5132
-corr,bench_power_from_ns,703639
-corr,bench_power_to_ns,720705
+corr,bench_power_from_ns,703605
+corr,bench_power_to_ns,720671
 corr,cell_area_um2,298844
 corr,core_area_um2,1.49009e+06
 corr,die_area_um2,1.5115e+06
@@ -88,17 +50,17 @@ corr,excepted_endpoints,0
 corr,exceptions,6
 corr,hold_slack_ns,0.061771
 corr,period_ns,8.333
-corr,power_mw,25.6486
+corr,power_mw,25.8607
 corr,setup_slack_ns,0.902305
 corr,synth_cells,18033
 corr,timed_endpoints,13857
 corr,wire_length_um,1.2285e+06
 corr-140,bench_bins_per_cycle,0.5
-corr-140,bench_cycles,93578
+corr-140,bench_cycles,93574
 corr-140,bench_latency_cycles,15
 corr-140,bench_mbist_cycles,5132
-corr-140,bench_power_from_ns,703639
-corr-140,bench_power_to_ns,720705
+corr-140,bench_power_from_ns,703605
+corr-140,bench_power_to_ns,720671
 corr-140,cell_area_um2,298844
 corr-140,core_area_um2,1.49009e+06
 corr-140,die_area_um2,1.5115e+06
@@ -106,7 +68,7 @@ corr-140,excepted_endpoints,0
 corr-140,exceptions,6
 corr-140,hold_slack_ns,0.061771
 corr-140,period_ns,7.143
-corr-140,power_mw,29.8299
+corr-140,power_mw,30.1409
 corr-140,setup_slack_ns,0.116296
 corr-140,synth_cells,18033
 corr-140,timed_endpoints,13857
