@@ -78,7 +78,9 @@
       "+test=fab_reset +seed=7",
       "+test=sequence +seed=8",
       "+test=mbist_fault +seed=9",
-      "+test=test_mode +seed=10"
+      "+test=test_mode +seed=10",
+      "+test=irq +seed=11",
+      "+test=irq_reset +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

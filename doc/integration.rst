@@ -929,70 +929,70 @@ fails.
 Release figures
 ---------------
 
-Release 1.6 is release 1.5 with the ECO ``eco1`` on the top. The partition
-and its figures are release 1.5's, and the top's figures below are those of
-the ECO top from the release run of release 1.6 (``runs/027``, commit
-ca8e2f7) beside release 1.5's. A figure that the ECO does not change is
-left out.
+Release 1.7 keeps release 1.6's partition, whose final DEF is byte for byte
+the same, and lays the top out again from RTL that holds the interrupt
+registers and the host bridge's reset mend. The table gives the top's
+figures from the release run of release 1.7 (``runs/029``) beside those of
+release 1.6's ECO top (``runs/027``).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 1.5 at 120 MHz
      - 1.6 at 120 MHz
-     - 1.5 at 140 MHz
+     - 1.7 at 120 MHz
      - 1.6 at 140 MHz
+     - 1.7 at 140 MHz
+   * - top setup at slow (ns)
+     - +1.329
+     - +1.271
+     - +0.139
+     - +0.081
+   * - top hold at fast, func and mbist / shift (ns)
+     - +0.096 / +0.035
+     - +0.078 / +0.060
+     - as at 120 MHz
+     - as at 120 MHz
+   * - flat hold at fast, func and mbist / shift (ns)
+     - +0.096 / +0.035
+     - +0.057 / +0.060
+     - as at 120 MHz
+     - as at 120 MHz
    * - block power, workload (mW)
-     - 111.25
      - 111.26
-     - 129.31
+     - 111.83
      - 129.33
+     - 130.28
    * - block power, at-speed MBIST / calibration with its dump (mW)
-     - 136.01 / 201.01
      - 136.03 / 201.02
-     - 158.58 / 236.70
+     - 135.88 / 200.59
      - 158.60 / 236.72
-   * - top hold at fast, shift (ns), top and flat
-     - +0.039
-     - +0.035
-     - as at 120 MHz
-     - as at 120 MHz
-   * - flat setup at slow, shift (ns)
-     - +16.614
-     - +16.367
-     - as at 120 MHz
-     - as at 120 MHz
-   * - clock gate enables, hold at fast (flat, ns)
-     - +0.177
-     - +0.191
-     - as at 120 MHz
-     - as at 120 MHz
-   * - the top's own standard-cell idle power (mW)
-     - 2.58
-     - 2.60
-     - 2.94
-     - 2.96
+     - 158.40 / 236.48
    * - top standard-cell area (um2), cells
-     - 166,208, 10,346
      - 166,680, 10,374
+     - 167,248, 10,522
      - as at 120 MHz
      - as at 120 MHz
-   * - top hold buffers (at most 188, and 10 more in an ECO)
+   * - top hold buffers (at most 188)
      - 76
-     - 76
+     - 61
      - as at 120 MHz
      - as at 120 MHz
    * - the top's fabric scan chain (flops)
-     - 210
      - 213
+     - 216
      - as at 120 MHz
      - as at 120 MHz
 
-The figures below are release 1.5's that the README's targets leave out,
-from its release run (``runs/025``, commit 87e5f0e), whose sign-off figures
-equal those of its record run (``runs/024``). The macro capture row is the
-record run's own. Every limit holds at both grades unless its row names
+The partition's power at the workload reads 25.86 mW at 120 MHz and
+30.14 mW at 140 MHz, against 25.65 and 29.83 mW in release 1.6 on the same
+layout, because the locked testbench's workload run now checks the
+interrupt and its power window moves (``runs/028``).
+
+The figures below are those that the README's targets leave out. Rows
+that name ``runs/029`` come from release 1.7's release run. The others are
+of the partition, whose layout release 1.5 made (``runs/024`` and
+``runs/025``). Every limit holds at both grades unless its row names
 one. A dash marks a figure that is not taken at that grade, and "as at 120
 MHz" a figure of the layout, which both grades share. Slacks are in ns,
 setup at slow (1.08 V, 125 C) and hold at fast (1.32 V, -40 C).
@@ -1006,27 +1006,27 @@ setup at slow (1.08 V, 125 C) and hold at fast (1.32 V, -40 C).
      - Run
    * - partition power at the 120 MHz workload, at most 27.27 mW (15% under
        release 1.4's 32.08 mW)
-     - 25.65 mW (1.4: 32.08)
-     - 29.83 mW, reported (1.4: 37.35)
-     - ``runs/025``, sign-off ``power``
+     - 25.86 mW (1.4: 32.08)
+     - 30.14 mW, reported (1.4: 37.35)
+     - ``runs/029``, sign-off ``power``
    * - block power at the workload, at most release 1.4's 136.82 mW at
        120 MHz, reported at 140 MHz
-     - 111.25 mW
-     - 129.31 mW
-     - ``runs/025``, sign-off ``power``
+     - 111.83 mW
+     - 130.28 mW
+     - ``runs/029``, sign-off ``power``
    * - case power in at-speed MBIST and in calibration with its dump, no
        higher than release 1.4's at either level
-     - partition 23.21 and 36.09 mW, block 136.01 and 201.01 mW
-     - partition 27.07 and 42.64 mW, block 158.58 and 236.70 mW
-     - ``runs/025``, ``make ir-case-runs``
+     - partition 23.21 and 36.04 mW, block 135.88 and 200.59 mW
+     - partition 27.07 and 42.64 mW, block 158.40 and 236.48 mW
+     - ``runs/029``, ``make ir-case-runs``
    * - clock gate enables, setup at slow (flat), slack >= 0
-     - +1.686 (``in_valid``'s gate)
-     - +0.496 (``in_valid``'s gate, +2.049 at fast)
-     - ``runs/025``, ``make check-flat-timing``
+     - +1.600 (``in_valid``'s gate)
+     - +0.410 (``in_valid``'s gate, +2.047 at fast)
+     - ``runs/029``, ``make check-flat-timing``
    * - clock gate enables, hold at fast (flat), slack >= 0
-     - +0.177
+     - +0.150
      - as at 120 MHz
-     - ``runs/025``, ``make check-flat-timing``
+     - ``runs/029``, ``make check-flat-timing``
    * - the partition's 17 gate enables, setup at slow and hold at fast,
        slack >= 0
      - +4.467, +0.447
@@ -1039,17 +1039,17 @@ setup at slow (1.08 V, 125 C) and hold at fast (1.32 V, -40 C).
      - ``runs/024``, flat timing and the tree step's macro report
    * - partition outputs' earliest change at fast (flat), no earlier than
        0.05 ns after the mean clock
-     - 0.115 ns (``func``), 0.120 ns (``shift``)
+     - 0.115 ns (``func``), 0.118 ns (``shift``)
      - as at 120 MHz
-     - ``runs/025``, ``make check-flat-timing``
+     - ``runs/029``, ``make check-flat-timing``
    * - partition clock pin to its latest sink, at most 2.31 ns
      - 2.081 ns
      - as at 120 MHz
      - ``runs/025``, ``make check-insertion``
    * - the top's own standard-cell idle power, at most 3.0 mW (release 1.1)
-     - 2.58 mW
+     - 2.50 mW
      - -
-     - ``runs/025``, ``make check-idle-power``
+     - ``runs/029``, ``make check-idle-power``
    * - partition standard-cell area, at most 304,257 um2
      - 298,844 um2
      - as at 120 MHz
@@ -1059,19 +1059,19 @@ setup at slow (1.08 V, 125 C) and hold at fast (1.32 V, -40 C).
      - as at 120 MHz
      - ``runs/025``, ``make hold-census``
    * - top hold buffers, at most 188
-     - 76
+     - 61
      - as at 120 MHz
-     - ``runs/025``, ``make hold-census``
+     - ``runs/029``, ``make hold-census``
    * - static IR drop of the partition in the workload, MBIST and
        calibration, at most 1.5% on each rail
-     - 0.107% or less
+     - 0.108% or less
      - 0.126% or less
-     - ``runs/025``, ``make check-ir-split``
+     - ``runs/029``, ``make check-ir-split``
    * - static IR drop of the top in the workload, MBIST and calibration, at
        most 1.5% on each rail
-     - 0.274% or less (VDD in MBIST)
-     - 0.320% or less (VDD in MBIST)
-     - ``runs/025``, ``make check-ir-split``
+     - 0.261% or less (VDD in calibration)
+     - 0.304% or less (VDD in calibration)
+     - ``runs/029``, ``make check-ir-split``
 
 Make targets
 ------------
