@@ -777,13 +777,15 @@ added, with the ten runs of ``design.json`` at release 1.0, at release 1.1
 on the gated top, and at release 1.5 on the gated partition (the record run
 of ``runs/024``, where the gating bench's ``gaps`` caught one more at the
 top, the covariance read enable held on),
-counted by the ten runs alone as at a release. Proved equivalent and
+counted by the ten runs alone as at a release. The last column is release
+1.7's release run (``runs/029``), in which the top runs the locked
+testbench's twelve runs and the partition its ten. Proved equivalent and
 set-aside mutants are replaced by the check and are not counted. The bars
 are 26 of 30 and 14 of 20.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 17 17 17 17
+   :widths: 18 10 15 15 15 15 12
 
    * - Level
      - Draw
@@ -791,28 +793,33 @@ are 26 of 30 and 14 of 20.
      - Ten runs, 1.0
      - Ten runs, 1.1
      - Ten runs, 1.5
+     - 1.7
    * - ``brachium``
      - all
      - 27 of 30
      - 29 of 30
      - 28 of 30
      - 27 of 30
+     - 27 of 30
    * - ``brachium``
      - control
      - 16 of 20
      - 17 of 20
      - 17 of 20
      - 16 of 20
+     - 18 of 20
    * - ``corr``
      - all
      - 27 of 30
      - 28 of 30
      - 28 of 30
      - 26 of 30
+     - 26 of 30
    * - ``corr``
      - control
      - 14 of 20
      - 16 of 20
+     - 15 of 20
      - 15 of 20
      - 15 of 20
 

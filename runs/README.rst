@@ -372,3 +372,16 @@ corner. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 167,248 (release 1.6's ECO top 166,680)
+   * - ``029-release-1.7``
+     - 5de716a (record), 3aa1a24 (release)
+     - all four, flat at both grades
+     - release: SIGNOFF PASS at ``corr``, ``corr-140``, ``brachium`` and
+       ``brachium-140``, every own check, the hand-off and its selftest at
+       each grade; final DEFs equal the record build's
+     - 120 MHz: partition +0.902, top +1.271, flat +1.306; 140 MHz:
+       partition +0.116, top +0.081, flat +0.116
+     - 0
+     - partition +0.062, top +0.060 (shift), flat +0.057 (func)
+     - 0
+     - 0
+     - 298,844 and 167,248
