@@ -47,23 +47,29 @@ reason = "the clock gates that synthesis infers for the top's registers get test
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-reason = "the core reset is asserted asynchronously and released through a synchronizer in the core domain, and through another in the fabric domain for the host bridge's fabric half"
+reason = "the core reset is asserted asynchronously and released through a synchronizer in the core domain, and through another in the fabric domain for the host bridge's request toggle and the ready level that lets it move"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.ctrl", "u_cal_seq.cal_active", "u_cal_seq.dump_busy", "u_cal_seq.dump_full", "u_cal_seq.overrun", "u_cal_seq.step_pending", "u_host_bridge.u_core.ack_toggle", "u_host_bridge.u_core.core_ready", "u_host_bridge.u_fab.req_toggle", "u_in_stage.empty", "u_in_stage.seq_err", "u_mbist_ctrl.busy", "u_mbist_ctrl.done", "u_mbist_ctrl.fail"]
-reason = "control and status levels and the bridge's handshake toggles, each held in its own domain and taken through its own two-flop synchronizer"
+from = ["u_ahb_slave.ctrl", "u_cal_seq.cal_active", "u_cal_seq.dump_busy", "u_cal_seq.dump_full", "u_cal_seq.overrun", "u_cal_seq.step_pending", "u_host_bridge.u_core.core_ready", "u_host_bridge.u_core.resp_err", "u_host_bridge.u_fab.req_toggle", "u_in_stage.empty", "u_in_stage.seq_err", "u_mbist_ctrl.busy", "u_mbist_ctrl.done", "u_mbist_ctrl.fail"]
+reason = "control and status levels, the bridge's request toggle and the core half's error flag, each held in its own domain and taken through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_bridge.u_core.ack_toggle"]
+stages = 3
+reason = "the bridge's acknowledge toggle, one stage longer than the error flag beside it, so that the flag a core reset sets is across before the toggle that the reset moves"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_host_bridge.u_core.resp_rdata", "u_host_bridge.u_core.resp_err"]
-to = ["u_host_bridge.u_fab.resp_rdata", "u_host_bridge.u_fab.resp_err"]
-reason = "the core half's response, held until the fabric half takes it on the synchronized acknowledge toggle"
+from = ["u_host_bridge.u_core.resp_rdata"]
+to = ["u_host_bridge.u_fab.resp_rdata"]
+reason = "the core half's read data, which no reset changes, held until the fabric half takes it on the synchronized acknowledge toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_host_bridge.u_fab.req_write", "u_host_bridge.u_fab.req_addr", "u_host_bridge.u_fab.req_kind", "u_host_bridge.u_fab.req_wdata"]
-reason = "the fabric half's request, loaded only once the core half has answered the last one and held until it answers this one, through either reset; the core half uses it only after the synchronized request toggle"
+reason = "the fabric half's request, loaded a fabric cycle before the request toggle moves and only once the core half has answered the last request, and held until it answers this one through either reset; the core half uses it only after the synchronized request toggle"
 
 [power]
 workload = "$power_run $power_plusargs"

@@ -59,8 +59,9 @@ set_max_delay $core_period -from [get_ports core_rst_n]
 # an asynchronous assertion has no hold relation to the clock
 set_false_path -hold -from [get_ports core_rst_n]
 
-# core to fabric: status levels into synchronizers and the bridge's held
-# response, qualified by its synchronized acknowledge
+# core to fabric: status levels and the bridge's handshake into
+# synchronizers, and its held read data, qualified by the synchronized
+# acknowledge
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]

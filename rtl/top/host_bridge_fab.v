@@ -27,11 +27,11 @@ module host_bridge_fab (
 );
 
   // rst_n is the fabric reset. core_rst_n is the core reset, asserted
-  // asynchronously and released on this clock: it clears the request toggle
-  // and this half's copies of the core half's handshake levels in the same
-  // instant as the core half clears their sources, and the fabric reset
-  // leaves all three alone, so neither reset moves a toggle or a level that
-  // the other half still holds.
+  // asynchronously and released on this clock. It clears only the request
+  // toggle and the ready copy that lets it move, together with the core
+  // half's own state. Every register on the fabric reset reads the core half
+  // and the request toggle through synchronizers, so neither reset's
+  // assertion reaches a register of the other through logic.
 
   // core status levels
   genvar i;
@@ -55,48 +55,77 @@ module host_bridge_fab (
     end
   endgenerate
 
-  // handshake levels from the core half
+  // handshake as the transfer state sees it
   wire ready_sync;
-  wire ack_sync;
+  wire req_sync;
+  wire err_sync;
+  wire ack_early;
+  reg  ack_sync;
 
   sync_2ff u_ready_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (rst_n),
     .d     (core_ready_core),
     .q     (ready_sync)
   );
 
-  sync_2ff u_ack_sync (
+  sync_2ff u_req_sync (
     .clk   (clk),
-    .rst_n (core_rst_n),
-    .d     (ack_toggle),
-    .q     (ack_sync)
+    .rst_n (rst_n),
+    .d     (req_toggle),
+    .q     (req_sync)
   );
 
-  // the status synchronizers refill in the two cycles after the fabric reset
-  reg [1:0] settle;
+  sync_2ff u_err_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_resp_err),
+    .q     (err_sync)
+  );
+
+  // a core reset sets the error flag as it moves the acknowledge toggle, so
+  // the toggle takes one stage more to make sure the flag is already across
+  sync_2ff u_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ack_toggle),
+    .q     (ack_early)
+  );
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle <= 2'b00;
+      ack_sync <= 1'b0;
     end else begin
-      settle <= {settle[0], 1'b1};
+      ack_sync <= ack_early;
+    end
+  end
+
+  // the synchronizers refill in the three cycles after the fabric reset
+  reg [2:0] settle;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 3'b000;
+    end else begin
+      settle <= {settle[1:0], 1'b1};
     end
   end
 
   // a request that the core half has not answered; after a fabric reset it
   // may be one that this half no longer waits for, whose answer is dropped
   reg  pending;
-  wire busy = req_toggle ^ ack_sync;
+  reg  issued;
+  reg  ack_seen;
+  wire busy = req_sync ^ ack_sync;
+  wire answered = ack_sync ^ ack_seen;
 
-  assign core_ready = settle[1] & ready_sync & (pending | ~busy);
+  assign core_ready = settle[2] & ready_sync & (pending | ~busy);
 
   wire issue = start & core_ready & ~pending;
 
   // the slave starts a core access only while core_ready is high, so the
   // fields never change under a request that the core half has not
-  // answered; their enable reads no register of the core reset, so that
-  // synthesis can gate them
+  // answered
   always @(posedge clk) begin
     if (start & ~pending) begin
       req_kind <= start_kind;
@@ -106,10 +135,23 @@ module host_bridge_fab (
     end
   end
 
+  // the toggle moves a cycle after the fields load, so a fabric reset at
+  // either edge leaves no request or the whole new one. It moves only while
+  // the core half has been ready since the last core reset, so a request
+  // made before this half has seen that reset is never taken.
+  wire ready_core;
+
+  sync_2ff u_ready_core_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (core_ready_core),
+    .q     (ready_core)
+  );
+
   always @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       req_toggle <= 1'b0;
-    end else if (issue) begin
+    end else if (issued & ready_core) begin
       req_toggle <= ~req_toggle;
     end
   end
@@ -119,19 +161,23 @@ module host_bridge_fab (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
+      issued <= 1'b0;
+      ack_seen <= 1'b0;
       resp_valid <= 1'b0;
       resp_err <= 1'b0;
       resp_rdata <= 32'd0;
     end else begin
+      issued <= issue;
+      ack_seen <= ack_sync;
       resp_valid <= 1'b0;
       if (issue) begin
         pending <= 1'b1;
       end else if (pending & ~ready_sync) begin
         pending <= 1'b0;
-      end else if (pending & ~busy) begin
+      end else if (pending & answered) begin
         pending <= 1'b0;
         resp_valid <= 1'b1;
-        resp_err <= core_resp_err;
+        resp_err <= err_sync;
         resp_rdata <= core_resp_rdata;
       end
     end

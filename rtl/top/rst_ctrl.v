@@ -17,8 +17,8 @@ module rst_ctrl (
   );
 
   // the core reset as the fabric half of the host bridge takes it: it
-  // clears the request toggle and the copies of the core half's handshake
-  // levels together with their sources, and is released on fab_clk
+  // clears the request toggle and the ready level that lets it move
+  // together with the core half's own state, and is released on fab_clk
   reset_sync u_core_reset_fab (
     .clk        (fab_clk),
     .rst_n      (core_rst_n),
