@@ -51,14 +51,8 @@ reason = "the core reset is asserted asynchronously and released through a synch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.ctrl", "u_cal_seq.cal_active", "u_cal_seq.dump_busy", "u_cal_seq.dump_full", "u_cal_seq.overrun", "u_cal_seq.step_pending", "u_host_bridge.u_core.core_ready", "u_host_bridge.u_core.resp_err", "u_host_bridge.u_fab.req_toggle", "u_in_stage.empty", "u_in_stage.seq_err", "u_mbist_ctrl.busy", "u_mbist_ctrl.done", "u_mbist_ctrl.fail"]
-reason = "control and status levels, the bridge's request toggle and the core half's error flag, each held in its own domain and taken through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_host_bridge.u_core.ack_toggle"]
-stages = 3
-reason = "the bridge's acknowledge toggle, one stage longer than the error flag beside it, so that the flag a core reset sets is across before the toggle that the reset moves"
+from = ["u_ahb_slave.ctrl", "u_cal_seq.cal_active", "u_cal_seq.dump_busy", "u_cal_seq.dump_full", "u_cal_seq.overrun", "u_cal_seq.step_pending", "u_host_bridge.u_core.ack_toggle", "u_host_bridge.u_core.core_ready", "u_host_bridge.u_core.resp_err", "u_host_bridge.u_fab.req_toggle", "u_in_stage.empty", "u_in_stage.seq_err", "u_mbist_ctrl.busy", "u_mbist_ctrl.done", "u_mbist_ctrl.fail"]
+reason = "control and status levels, the bridge's handshake toggles and the core half's error flag, each held in its own domain and taken through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

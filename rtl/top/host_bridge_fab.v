@@ -8,7 +8,7 @@ module host_bridge_fab (
   input  wire [11:0] start_addr,
   input  wire [31:0] start_wdata,
   output reg         resp_valid,
-  output reg         resp_err,
+  output wire        resp_err,
   output reg  [31:0] resp_rdata,
   output wire        core_ready,
   output reg         req_toggle,
@@ -58,9 +58,7 @@ module host_bridge_fab (
   // handshake as the transfer state sees it
   wire ready_sync;
   wire req_sync;
-  wire err_sync;
-  wire ack_early;
-  reg  ack_sync;
+  wire ack_sync;
 
   sync_2ff u_ready_sync (
     .clk   (clk),
@@ -76,38 +74,31 @@ module host_bridge_fab (
     .q     (req_sync)
   );
 
-  sync_2ff u_err_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (core_resp_err),
-    .q     (err_sync)
-  );
-
-  // a core reset sets the error flag as it moves the acknowledge toggle, so
-  // the toggle takes one stage more to make sure the flag is already across
   sync_2ff u_ack_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (ack_toggle),
-    .q     (ack_early)
+    .q     (ack_sync)
   );
 
+  // the error flag runs free as a level, so the slave reads it a cycle after
+  // the answer is taken and sees the ERROR that a core reset sets before the
+  // acknowledge toggle that the same reset moves
+  sync_2ff u_err_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_resp_err),
+    .q     (resp_err)
+  );
+
+  // the synchronizers refill in the two cycles after the fabric reset
+  reg [1:0] settle;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ack_sync <= 1'b0;
+      settle <= 2'b00;
     end else begin
-      ack_sync <= ack_early;
-    end
-  end
-
-  // the synchronizers refill in the three cycles after the fabric reset
-  reg [2:0] settle;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      settle <= 3'b000;
-    end else begin
-      settle <= {settle[1:0], 1'b1};
+      settle <= {settle[0], 1'b1};
     end
   end
 
@@ -119,7 +110,7 @@ module host_bridge_fab (
   wire busy = req_sync ^ ack_sync;
   wire answered = ack_sync ^ ack_seen;
 
-  assign core_ready = settle[2] & ready_sync & (pending | ~busy);
+  assign core_ready = settle[1] & ready_sync & (pending | ~busy);
 
   wire issue = start & core_ready & ~pending;
 
@@ -164,7 +155,6 @@ module host_bridge_fab (
       issued <= 1'b0;
       ack_seen <= 1'b0;
       resp_valid <= 1'b0;
-      resp_err <= 1'b0;
       resp_rdata <= 32'd0;
     end else begin
       issued <= issue;
@@ -177,7 +167,6 @@ module host_bridge_fab (
       end else if (pending & answered) begin
         pending <= 1'b0;
         resp_valid <= 1'b1;
-        resp_err <= err_sync;
         resp_rdata <= core_resp_rdata;
       end
     end
