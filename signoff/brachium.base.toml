@@ -23,4 +23,4 @@ plusargs = ["+test=gaps +seed=11", "+test=ahb +seed=12", "+test=dump_read +seed=
 [[extra_bench]]
 top = "brachium_reset_tb"
 files = ["model/brachium_model.sv", "tb/sram_fault_pkg.sv", "tests/brachium_reset_tb.sv"]
-plusargs = ["+test=bist_stop +seed=21", "+test=seq_stop +seed=22", "+test=step_stop +seed=23", "+test=edge_ready +seed=24", "+test=edge_cal +seed=25"]
+plusargs = ["+test=bist_stop +seed=21", "+test=seq_stop +seed=22", "+test=step_stop +seed=23", "+test=edge_ready +seed=24", "+test=edge_cal +seed=25", "+test=fab_race +seed=26", "+test=core_race +seed=27"]

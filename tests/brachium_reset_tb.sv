@@ -12,6 +12,9 @@ module brachium_reset_tb;
   localparam int ROUNDS = 2;
   localparam int STOP_REPEATS = 6;
   localparam int BIST_PHASES = 16;
+  localparam int RACE_TRIALS = 96;
+  localparam int RACE_HOLD = 3;
+  localparam int RACE_READS = 30;
 
   // ports
   logic core_clk = 0;
@@ -626,6 +629,389 @@ module brachium_reset_tb;
     note(tally("CORE_READY low 12 fabric cycles after the release", not_ready, ROUNDS * PHASES));
   endtask
 
+  // reset races at the host bridge
+  int race_trials = RACE_TRIALS;
+  int ready_low_least = 0;
+  bit race_held = 0;
+  longint race_release_pos = 0;
+
+  // each of the 32 leads from 2 to 33 ps once in every 96 trials at each edge
+  function automatic int race_lead(int trial);
+    return 2 + (trial / 3 * 13) % 32;
+  endfunction
+
+  function automatic string reset_port(bit core);
+    string name;
+    if (core)
+      name = "core_rst_n";
+    else
+      name = "fab_rst_n";
+    return name;
+  endfunction
+
+  function automatic string race_name(int trial, bit core, int offset, int lead_ps);
+    return $sformatf("trial %0d (%s %0d ps before edge a + %0d)", trial, reset_port(core), lead_ps, offset);
+  endfunction
+
+  // the next core rising edges are moved so that one falls at edge_ps
+  task automatic core_edge_at(longint edge_ps);
+    longint start_ps;
+    @(posedge core_clk);
+    start_ps = now_ps();
+    core_stretch_ps = ((edge_ps - start_ps - core_ps) % core_ps + core_ps) % core_ps;
+  endtask
+
+  // the reset is asserted lead_ps before the fabric edge at edge_ps, held to
+  // the RACE_HOLD-th edge after it and released just after that edge
+  task automatic race_reset(int trial, bit core, int offset, longint edge_ps, int lead_ps);
+    #((edge_ps - lead_ps - now_ps()) / 1000.0);
+    if (core)
+      core_rst_n = 0;
+    else
+      fab_rst_n = 0;
+    note($sformatf("race trial %0d: %s asserted at %0d ps, %0d ps before edge a + %0d at %0d ps", trial,
+                   reset_port(core), now_ps(), edge_ps - now_ps(), offset, edge_ps));
+    if (edge_ps - now_ps() != lead_ps)
+      miss($sformatf("bench: reset asserted %0d ps before the edge, expected %0d ps", edge_ps - now_ps(), lead_ps));
+    @(posedge fab_clk);
+    if (now_ps() != edge_ps)
+      miss($sformatf("bench: fabric edge at %0d ps, expected %0d ps", now_ps(), edge_ps));
+    repeat (RACE_HOLD)
+      @(posedge fab_clk);
+    race_release_pos = fab_pos;
+    #(random_range(300, 1500) / 1000.0);
+    if (core)
+      core_rst_n = 1;
+    else
+      fab_rst_n = 1;
+    race_held = 0;
+  endtask
+
+  // a read whose data phase is watched for the shape of an ERROR response
+  task automatic watched_read(logic [15:0] addr, output bit error, output logic [31:0] rdata, output int cycles,
+                              output int error_waits);
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = addr;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'(random_next());
+    ahb_hprot = 4'(random_next());
+    @(negedge fab_clk);
+    ahb_hwdata = random_next();
+    bus_park();
+    cycles = 1;
+    error_waits = 0;
+    error = 1;
+    rdata = '0;
+    while (ahb_hreadyout !== 1'b1) begin
+      if (ahb_hresp !== 1'b0)
+        error_waits++;
+      if (cycles >= BUS_LIMIT) begin
+        miss($sformatf("read %h not answered within %0d fabric cycles", addr, BUS_LIMIT));
+        return;
+      end
+      @(negedge fab_clk);
+      cycles++;
+    end
+    if (ahb_hresp !== 1'b0 && ahb_hresp !== 1'b1)
+      miss($sformatf("ahb_hresp is %b at the end of a data phase", ahb_hresp));
+    error = ahb_hresp !== 1'b0;
+    rdata = ahb_hrdata;
+  endtask
+
+  // a CMD write of 0 right after a GRID_STEP answered OKAY, with a fabric
+  // reset at one of the first edges of the write
+  task automatic fab_race_trial(int trial, int offset, int lead_ps, output bit acted, output bit late,
+                                output bit bounced, output int first_ready);
+    longint edge_ps;
+    longint release_pos;
+    int seen_at;
+    bit error;
+    logic [31:0] word;
+    logic [31:0] bad_word;
+    power_up();
+    ctrl_write(5'b00001);
+    repeat (20)
+      @(negedge core_clk);
+    send_bin(0);
+    @(negedge fab_clk);
+    status_until(bit_of(ST_CAL_ACTIVE) | bit_of(ST_EMPTY), bit_of(ST_CAL_ACTIVE) | bit_of(ST_EMPTY), 40,
+                 "CAL_ACTIVE after bin 0");
+    command(CMD_GRID_STEP);
+    status_until(bit_of(ST_STEP_PENDING) | bit_of(ST_OVERRUN), bit_of(ST_STEP_PENDING), 10, "STEP_PENDING");
+
+    edge_ps = fab_rise_ps + FAB_PS * (offset + 1);
+    ready_low = 0;
+    ready_cycles = 0;
+    ready_fell = -1;
+    ready_watch = 1;
+    race_held = 1;
+
+    // a core edge on the race edge too, so that the core half's synchronizer
+    // of CTRL.CAL, whose input the fabric reset clears, races in every trial
+    fork
+      race_reset(trial, 0, offset, edge_ps, lead_ps);
+      core_edge_at(edge_ps);
+      bus_write(ADDR_CMD, 32'd0, error);
+    join
+    if (core_rise_ps < edge_ps || (core_rise_ps - edge_ps) % core_ps != 0)
+      miss($sformatf("bench: core_clk rose at %0d ps, out of step with the fabric edge at %0d ps", core_rise_ps,
+                     edge_ps));
+    @(negedge fab_clk);
+    release_pos = fab_pos;
+
+    // back-to-back STATUS reads
+    acted = 0;
+    bounced = 0;
+    first_ready = -1;
+    bad_word = '0;
+    for (int n = 0; n < RACE_READS; n++) begin
+      seen_at = int'(fab_pos - release_pos + 1);
+      status_read(word);
+      if (word[ST_CORE_READY] === 1'b1) begin
+        if (first_ready < 0)
+          first_ready = seen_at;
+        if (word[ST_OVERRUN] !== 1'b0 || word[ST_STEP_PENDING] !== 1'b1 || word[ST_CAL_ACTIVE] !== 1'b1) begin
+          if (!acted)
+            bad_word = word;
+          acted = 1;
+        end
+      end else if (first_ready >= 0)
+        bounced = 1;
+    end
+    repeat (10)
+      @(negedge core_clk);
+    ready_watch = 0;
+
+    late = first_ready < 0 || first_ready > READY_LIMIT;
+    if (acted)
+      miss($sformatf("STATUS %h after %s: OVERRUN set, or STEP_PENDING or CAL_ACTIVE clear", bad_word,
+                     race_name(trial, 0, offset, lead_ps)));
+    if (late)
+      miss($sformatf("CORE_READY first read 1 at cycle %0d after the release of %s", first_ready,
+                     race_name(trial, 0, offset, lead_ps)));
+    if (bounced)
+      miss($sformatf("CORE_READY read 1, 0, 1 after %s", race_name(trial, 0, offset, lead_ps)));
+    if (first_ready > 0 && first_ready <= ready_low_least)
+      miss($sformatf("CORE_READY read 1 at cycle %0d after the release of %s, before %0d fabric cycles", first_ready,
+                     race_name(trial, 0, offset, lead_ps), ready_low_least));
+    if (ready_low > 0)
+      miss($sformatf("in_ready low in %0d core cycles after %s", ready_low, race_name(trial, 0, offset, lead_ps)));
+    if (acted)
+      note($sformatf("race trial %0d: CORE_READY at cycle %0d, STATUS %h, acted again", trial, first_ready, bad_word));
+    else
+      note($sformatf("race trial %0d: CORE_READY at cycle %0d, STATUS %h", trial, first_ready, word));
+  endtask
+
+  task automatic test_fab_race();
+    int acted_at[3];
+    int trials_at[3];
+    int late;
+    int bounced;
+    int offset;
+    int first_ready;
+    int soonest;
+    int latest;
+    bit acted;
+    bit was_late;
+    bit was_bounced;
+    acted_at = '{default: 0};
+    trials_at = '{default: 0};
+    late = 0;
+    bounced = 0;
+    soonest = RACE_READS;
+    latest = 0;
+    for (int t = 0; t < race_trials; t++) begin
+      offset = 1 + t % 3;
+      fab_race_trial(t, offset, race_lead(t), acted, was_late, was_bounced, first_ready);
+      trials_at[offset - 1]++;
+      acted_at[offset - 1] += acted;
+      late += was_late;
+      bounced += was_bounced;
+      if (first_ready > 0 && first_ready < soonest)
+        soonest = first_ready;
+      if (first_ready > latest)
+        latest = first_ready;
+    end
+    for (int k = 0; k < 3; k++)
+      note($sformatf("GRID_STEP acted again after a fabric reset at edge a + %0d in %0d of %0d trials", k + 1,
+                     acted_at[k], trials_at[k]));
+    note($sformatf("CORE_READY later than %0d fabric cycles after the release in %0d of %0d trials", READY_LIMIT, late,
+                   race_trials));
+    note($sformatf("CORE_READY read 1, 0, 1 in %0d of %0d trials", bounced, race_trials));
+    note($sformatf("CORE_READY first read 1 %0d to %0d fabric cycles after a release", soonest, latest));
+  endtask
+
+  function automatic string answer_name(bit error, bit long_error);
+    string name;
+    if (!error)
+      name = "OKAY";
+    else if (long_error)
+      name = "long ERROR";
+    else
+      name = "ERROR";
+    return name;
+  endfunction
+
+  // a dump read that is still unanswered when the core reset is asserted
+  // just before a fabric edge, with 0x1 left on the read data bus by a CTRL
+  // read. Odd trials follow every STATUS read that shows CORE_READY low with
+  // a dump read, which must get ERROR when the next STATUS read shows it low
+  // too. These trials do not time the rise of CORE_READY.
+  task automatic core_race_trial(int trial, int offset, int lead_ps, output bit okay, output bit stale,
+                                 output bit long_error, output bit lost, output bit late, output int judged,
+                                 output int refused_not);
+    longint edge_ps;
+    longint edge_pos;
+    longint address_pos;
+    int seen_at;
+    int first_ready;
+    int cycles;
+    int error_waits;
+    int access_waits;
+    bit error;
+    bit access_error;
+    bit access_made;
+    bit probe;
+    bit bounced;
+    bit stayed;
+    logic [31:0] rdata;
+    logic [31:0] word;
+    string name;
+    name = race_name(trial, 1, offset, lead_ps);
+    probe = trial % 2 == 1;
+    core_stretch_ps = random_range(0, int'(core_ps) - 1);
+    repeat (4)
+      @(negedge fab_clk);
+    ctrl_write(5'b00001);
+    transfer(0, ADDR_CTRL, '0, error, word, cycles);
+    if (error || word !== 32'h1)
+      miss($sformatf("bench: CTRL read %h before %s", word, name));
+
+    edge_ps = fab_rise_ps + FAB_PS * (offset + 1);
+    edge_pos = fab_pos + 1 + offset;
+    race_held = 1;
+    fork
+      race_reset(trial, 1, offset, edge_ps, lead_ps);
+    join_none
+    watched_read(16'h8000, error, rdata, cycles, error_waits);
+    okay = !error;
+    stale = okay && rdata === 32'h1;
+    long_error = error && error_waits != 1;
+    if (okay)
+      miss($sformatf("dump read answered OKAY with %h after %0d cycles in %s", rdata, cycles, name));
+    if (long_error)
+      miss($sformatf("dump read answered ERROR with %0d cycles of ahb_hresp high and ahb_hreadyout low in %s",
+                     error_waits, name));
+
+    // STATUS reads to 16 fabric cycles after the release
+    first_ready = -1;
+    bounced = 0;
+    stayed = 0;
+    lost = 0;
+    seen_at = 0;
+    judged = 0;
+    refused_not = 0;
+    access_made = 0;
+    access_error = 0;
+    access_waits = 0;
+    while (race_held || seen_at < 16) begin
+      address_pos = fab_pos + 1;
+      seen_at = race_held ? 0 : int'(address_pos - race_release_pos);
+      status_read(word);
+      if (race_held || address_pos <= race_release_pos) begin
+        if (address_pos >= edge_pos + 3 && word[ST_CORE_READY] !== 1'b0)
+          stayed = 1;
+      end else if (word[ST_CORE_READY] === 1'b1) begin
+        if (first_ready < 0)
+          first_ready = seen_at;
+        if (word[ST_CAL_RESTART] !== 1'b1)
+          lost = 1;
+      end else if (first_ready >= 0)
+        bounced = 1;
+      if (word[ST_CORE_READY] === 1'b0 && access_made) begin
+        judged++;
+        if (!access_error || access_waits != 1) begin
+          refused_not++;
+          miss($sformatf("dump read with CORE_READY low answered %s with %0d cycles of ahb_hresp high and %s in %s",
+                         answer_name(access_error, 0), access_waits, "ahb_hreadyout low", name));
+        end
+      end
+      access_made = 0;
+      if (probe && word[ST_CORE_READY] === 1'b0 && first_ready < 0) begin
+        watched_read(16'h8000, access_error, rdata, cycles, access_waits);
+        access_made = 1;
+      end
+    end
+    late = first_ready < 0 || (!probe && first_ready > READY_LIMIT);
+    if (lost)
+      miss($sformatf("CAL_RESTART read 0 after %s", name));
+    if (stayed)
+      miss($sformatf("CORE_READY still read 1 three fabric cycles into %s", name));
+    if (late)
+      miss($sformatf("CORE_READY first read 1 at cycle %0d after the release in %s", first_ready, name));
+    if (bounced)
+      miss($sformatf("CORE_READY read 1, 0, 1 after %s", name));
+
+    bus_write(ADDR_CLEAR, 32'h0000_0400, error);
+    status_read(word);
+    if (error || word[ST_CAL_RESTART] !== 1'b0)
+      miss($sformatf("bench: CAL_RESTART not cleared after %s", name));
+    note($sformatf("race trial %0d: dump read %s, CORE_READY at cycle %0d, CAL_RESTART %b, %0d reads under reset",
+                   trial, answer_name(!okay, long_error), first_ready, !lost, judged));
+  endtask
+
+  task automatic test_core_race();
+    int okay_at[3];
+    int trials_at[3];
+    int stale;
+    int long_errors;
+    int lost;
+    int late;
+    int judged;
+    int refused_not;
+    int offset;
+    bit was_okay;
+    bit was_stale;
+    bit was_long;
+    bit was_lost;
+    bit was_late;
+    int trial_judged;
+    int trial_refused_not;
+    okay_at = '{default: 0};
+    trials_at = '{default: 0};
+    stale = 0;
+    long_errors = 0;
+    lost = 0;
+    late = 0;
+    judged = 0;
+    refused_not = 0;
+    power_up();
+    for (int t = 0; t < race_trials; t++) begin
+      offset = 2 + t % 3;
+      core_race_trial(t, offset, race_lead(t), was_okay, was_stale, was_long, was_lost, was_late, trial_judged,
+                      trial_refused_not);
+      trials_at[offset - 2]++;
+      okay_at[offset - 2] += was_okay;
+      stale += was_stale;
+      long_errors += was_long;
+      lost += was_lost;
+      late += was_late;
+      judged += trial_judged;
+      refused_not += trial_refused_not;
+    end
+    for (int k = 0; k < 3; k++)
+      note($sformatf("dump read answered OKAY after a core reset at edge a + %0d in %0d of %0d trials", k + 2,
+                     okay_at[k], trials_at[k]));
+    note($sformatf("OKAY with 0x00000001 in %0d of %0d trials", stale, race_trials));
+    note($sformatf("ERROR without exactly one cycle of ahb_hresp high and ahb_hreadyout low in %0d of %0d trials",
+                   long_errors, race_trials));
+    note($sformatf("CAL_RESTART read 0 in %0d of %0d trials", lost, race_trials));
+    note($sformatf("CORE_READY late in %0d of %0d trials", late, race_trials));
+    note($sformatf("dump reads with CORE_READY low not answered ERROR: %0d of %0d", refused_not, judged));
+  endtask
+
   task automatic run(string name);
     case (name)
       "bist_stop": begin
@@ -640,6 +1026,8 @@ module brachium_reset_tb;
                   bit_of(ST_STEP_PENDING), "OVERRUN set or STEP_PENDING clear");
       "edge_ready": test_edge_ready();
       "edge_cal": test_edge_cal();
+      "fab_race": test_fab_race();
+      "core_race": test_core_race();
       default: miss($sformatf("unknown run %s", name));
     endcase
   endtask
@@ -647,6 +1035,7 @@ module brachium_reset_tb;
   function automatic realtime watchdog_ns(string name);
     case (name)
       "bist_stop": return 2.0e6;
+      "fab_race", "core_race": return 1.0e5 + 1.0e4 * race_trials;
       default: return 5.0e5;
     endcase
   endfunction
@@ -655,6 +1044,10 @@ module brachium_reset_tb;
     if ($value$plusargs("test=%s", test_name))
       ;
     if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("trials=%d", race_trials))
+      ;
+    if ($value$plusargs("ready_low=%d", ready_low_least))
       ;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD134_2543_DE82_EF95);
     void'(random_next());
