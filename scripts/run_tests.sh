@@ -38,6 +38,7 @@ step early-corr signoff run signoff/corr.toml --early build/corr/global.def --ou
 # top synthesis, its early constraint check, and both levels placed; the
 # top is placed against the routed partition's views, its only views
 step synth-brachium make synth-brachium
+step reset-race make check-reset-race
 step early-brachium signoff run signoff/brachium.toml --early build/brachium/synth.v --out build/signoff/ci_brachium_early
 step place make place-corr views-corr-final place-brachium
 

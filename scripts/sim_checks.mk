@@ -148,3 +148,42 @@ check-idle-power-selftest:
 	@grep '^could not measure' $(IDLE_SELFTEST)/check.log
 	@grep -q "^could not measure corr-140: .* ran core_clk at 8.333 ns, not the grade's 7.143 ns" $(IDLE_SELFTEST)/check.log
 	@echo "check-idle-power-selftest: the 20% ratio and the idle run at the wrong period failed"
+
+# the reset bench on the synthesized top, whose flip-flops take the old or the
+# new D at random when D changed less than 50 ps before the edge. Here the
+# fabric race also demands CORE_READY low for three fabric cycles after the
+# release, which sign-off's zero-delay runs leave out.
+.PHONY: check-reset-race check-reset-race-selftest
+
+RACE_PLUSARGS = +ready_low=3
+
+check-reset-race: $(CHECK_CELLS) $(TOP)/synth.v
+	@mkdir -p $(CHECKS)
+	python3 scripts/reset_race/reset_race.py --simulator "$(SIM4)" --cells $(CHECK_CELLS) --netlist $(TOP)/synth.v \
+		--out $(CHECKS)/reset_race --plusarg $(RACE_PLUSARGS) 2>&1 | tee $(CHECKS)/reset_race.log
+
+# the fabric half of the host bridge as release 1.7 has it, synthesized in a
+# folder of its own: the old command runs again after a fabric reset, a dump
+# read ends wrongly or CAL_RESTART is lost after a core reset, and every race
+# trial still sees a random resolution
+RACE_SELFTEST = $(CHECKS)/reset_race_selftest
+RACE_CASE = tests/cases/reset_race/host_bridge_fab.v
+
+check-reset-race-selftest: $(CHECK_CELLS)
+	@rm -rf $(RACE_SELFTEST) && mkdir -p $(RACE_SELFTEST)
+	@$(MAKE) --no-print-directory synth-brachium TOP=$(RACE_SELFTEST)/synth \
+		TOP_RTL="$(filter-out rtl/top/host_bridge_fab.v,$(TOP_RTL)) $(RACE_CASE)" > $(RACE_SELFTEST)/synth.log 2>&1 \
+		|| { tail -n 20 $(RACE_SELFTEST)/synth.log; echo "the case did not synthesize"; exit 1; }
+	@python3 scripts/reset_race/reset_race.py --simulator "$(SIM4)" --cells $(CHECK_CELLS) \
+		--netlist $(RACE_SELFTEST)/synth/synth.v --out $(RACE_SELFTEST)/check --plusarg $(RACE_PLUSARGS) \
+		--runs fab_race core_race > $(RACE_SELFTEST)/check.log 2>&1; \
+		test $$? -eq 1 || { cat $(RACE_SELFTEST)/check.log; echo "the check passed release 1.7's host bridge"; exit 1; }
+	@grep -E '^(fab|core)_race .*ns:|race trials|edge a \+ 1 in|OKAY with 0x|ERROR without|CAL_RESTART read 0 in' \
+		$(RACE_SELFTEST)/check.log
+	@! grep -qE 'could not run|NO RACE MODEL|no model|no random resolution' $(RACE_SELFTEST)/check.log
+	@test $$(grep -c '^  \([0-9][0-9]*\) race trials, \1 with a random resolution$$' $(RACE_SELFTEST)/check.log) -eq 4
+	@test $$(grep -c '^  GRID_STEP acted again after a fabric reset at edge a + 1 in [1-9][0-9]* of' \
+		$(RACE_SELFTEST)/check.log) -eq 2 || { echo "the old command did not run again"; exit 1; }
+	@test $$(grep -cE '^  (OKAY with 0x00000001|ERROR without exactly one .*|CAL_RESTART read 0) in [1-9][0-9]* of' \
+		$(RACE_SELFTEST)/check.log) -ge 2 || { echo "no dump read or CAL_RESTART went wrong"; exit 1; }
+	@echo "check-reset-race-selftest: release 1.7's host bridge ran the old command again after a fabric reset and failed a dump read or CAL_RESTART after a core reset"
