@@ -507,6 +507,18 @@ Two kinds of fabric reset are used:
   assertion falls ``(k + 0.5) / N`` of a core period after a rising edge of
   ``core_clk``. A sweep takes ``k`` from 0 to ``N - 1``.
 
+The runs ``fab_race`` and ``core_race`` use a race reset instead, of
+``fab_rst_n`` or of ``core_rst_n``. It is asserted 2 to 33 ps before a rising
+edge of ``fab_clk``, held over that edge and the next three, and released
+0.3 to 1.5 ns after the last of them. Edge ``a`` is the edge that takes the
+address phase of the access under test. Trial ``t`` puts the reset at edge
+``a + 1 + t mod 3`` in ``fab_race`` and ``a + 2 + t mod 3`` in
+``core_race``, ``2 + (13 * floor(t / 3)) mod 32`` ps before it, so 96 trials
+give every lead at each of the three edges once. ``+trials`` sets the number
+of trials, 96 by default. In ``fab_race`` a rising edge of ``core_clk`` is
+moved onto the race edge as well, and in ``core_race`` one low phase of
+``core_clk`` is stretched by a random time before each trial.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 46 40
@@ -553,6 +565,34 @@ Two kinds of fabric reset are used:
      - That read shows ``CAL_RESTART`` clear and ``CORE_READY`` set,
        ``ahb_irq`` is low in every fabric cycle from the release to the read,
        and ``in_ready`` is high throughout.
+   * - ``fab_race``
+     - Trials of a power-up, ``CTRL.CAL`` set and a bin 0 20 core cycles
+       later, ``GRID_STEP`` answered OKAY, ``STATUS`` read until
+       ``STEP_PENDING`` is set, and a ``CMD`` write of 0 with a race reset of
+       ``fab_rst_n``. After the release ``STATUS`` is read 30 times back to
+       back.
+     - Every read with ``CORE_READY`` set shows ``OVERRUN`` clear and
+       ``STEP_PENDING`` and ``CAL_ACTIVE`` set, so the step never acts again.
+       ``CORE_READY`` first reads 1 within 10 fabric cycles of the release and
+       never 0 after that, and ``in_ready`` is high throughout. With
+       ``+ready_low=N``, ``CORE_READY`` also reads 0 for the first ``N``
+       cycles.
+   * - ``core_race``
+     - A power-up, then trials of ``CTRL`` written with 0x1 and read, which
+       leaves 0x1 on ``ahb_hrdata``, and a read of the dump word at 0x8000
+       with a race reset of ``core_rst_n``. ``STATUS`` is read from the end of
+       that read to 16 fabric cycles after the release, and ``CLEAR`` then
+       clears ``CAL_RESTART``. In odd trials a dump read follows every
+       ``STATUS`` read that shows ``CORE_READY`` low.
+     - The dump read ends within 24 fabric cycles with the two-cycle ERROR
+       response, exactly one cycle of ``ahb_hresp`` high with
+       ``ahb_hreadyout`` low and then one with both high. ``CORE_READY``
+       reads 0 three fabric cycles after the assertion, and every read with
+       ``CORE_READY`` set after the release shows ``CAL_RESTART`` set. In even
+       trials ``CORE_READY`` first reads 1 within 10 fabric cycles of the
+       release and never 0 after that. In odd trials a dump read made between
+       two ``STATUS`` reads that show ``CORE_READY`` low gets the two-cycle
+       ERROR.
 
 Each run was made with its sign-off seed at 8.333 ns and at 7.143 ns on the
 RTL of c6c1141, which mends the host bridge's reset handshake, and on that
@@ -611,6 +651,101 @@ every seed, ``edge_ready`` 38 to 47 of 64 at 8.333 ns and 12 to 22 at
 7.143 ns, and ``edge_cal`` 40 to 48 and 13 to 22. The gate-level runs of
 sign-off were not made, because this checkout has no synthesized or routed
 netlist.
+
+Races at a fabric edge
+~~~~~~~~~~~~~~~~~~~~~~
+
+In a zero-delay simulation every flip-flop takes a change of its input in
+the same way, so a reset asserted a few picoseconds before an edge cannot
+split the host bridge's registers. ``fab_race`` and ``core_race`` therefore
+pass in Verilator on release 1.7 (3aa1a24, this RTL) as on the bridge mend
+of 6fc0751, with seeds 1 to 25 at 8.333 and 7.143 ns and from five random
+start states at 8.333 ns. They take 0.11 s and 0.04 s.
+
+``make check-reset-race`` (``scripts/reset_race/``) runs every run of the
+reset bench's sign-off entry, with its seed, at 8.333 and 7.143 ns on the
+top's synthesized netlist (``build/brachium/synth.v``), and passes
+``+ready_low=3`` to each. The partition ``corr`` and the clock gate module
+come from their RTL, the kit cells from the models that the other checks
+build from Liberty, and the SRAMs from ``tb/sram``. Every flip-flop cell is
+replaced by a model of the same name and pins (``race_flops.v``). When D
+changed less than 50 ps before the clock edge, the model takes the value
+that D had before the change or the new one, at random, and prints the
+resolution. Each flip-flop has its own random stream, seeded from ``+seed``
+and its instance name. Reset acts at once. A change of D in the time step of
+the edge itself was launched by that edge, so the flip-flop keeps the
+earlier value.
+
+The check fails on a flip-flop cell that has no race model, on a failed
+run, and on a race trial with no random resolution at an edge less than
+50 ps after its assertion, which a reset that drifted out of the window
+would give. The netlist holds ``sg13g2_dfrbpq_1`` alone. In ``fab_race`` the
+core edge on the race edge makes the core half's synchronizer of
+``CTRL.CAL``, whose input the fabric reset clears, resolve in every trial,
+because at edges ``a + 2`` and ``a + 3`` no fabric flip-flop of release 1.7
+sees its input change. Sign-off's runs leave out ``+ready_low=3``, since
+release 1.7 reads ``CORE_READY`` 1 at the third cycle after a fabric
+release.
+
+``make check-reset-race-selftest`` synthesizes the top in its own build
+folder with ``tests/cases/reset_race/host_bridge_fab.v``, the fabric half of
+release 1.7, in place of ``rtl/top/host_bridge_fab.v``, and runs
+``fab_race`` and ``core_race`` there. It passes only if the check fails
+with the ``GRID_STEP`` acting again after fabric resets at edge ``a + 1`` at
+both periods, a dump read ending wrongly or ``CAL_RESTART`` lost after core
+resets, and a random resolution in every trial. The check takes about 11 s
+and the selftest 3 s.
+
+6fc0751's RTL was synthesized with the same script for the table. The
+counts are those of the sign-off seeds, and they are the same at both
+periods, because each flip-flop's draws follow the seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - 3aa1a24 netlist
+     - 6fc0751 netlist
+   * - ``fab_race``
+     - ``GRID_STEP`` acted again (``STATUS`` 0x00000287, ``OVERRUN`` set)
+       after 21 of the 32 resets at edge ``a + 1`` and none at ``a + 2`` or
+       ``a + 3``. ``CORE_READY`` first read 1 at cycle 3 after every release.
+       128 random resolutions at the race edges, in the ``CTRL.CAL``
+       synchronizer in every trial and in the request toggle in the 32
+       trials at ``a + 1``.
+     - No failure. ``CORE_READY`` first read 1 at cycle 4. 128 random
+       resolutions at the race edges, the request toggle's in the 32 trials
+       at ``a + 2``.
+   * - ``core_race``
+     - The dump read ended OKAY with 0x00000001 after 20 of 96 resets (5, 9
+       and 6 at ``a + 2``, ``a + 3`` and ``a + 4``), and ERROR with two cycles
+       of ``ahb_hresp`` high and ``ahb_hreadyout`` low after 28.
+       ``CAL_RESTART`` read 0 after 23. 480 random resolutions at the race
+       edges, in the slave's ``state``, ``hresp``, ``ready_seen`` and
+       ``cal_restart`` and the bridge's ``pending`` in every trial.
+     - No failure. ``CORE_READY`` first read 1 8 or 9 cycles after the
+       release, and the 49 dump reads made with ``CORE_READY`` low (48 at
+       7.143 ns) got ERROR. 160 and 163 random resolutions at the race edges,
+       in the fabric half's synchronizers of the ready level and the request
+       toggle.
+   * - the five other runs
+     - Pass, with at most two random resolutions in a run.
+     - Pass.
+
+With seeds 101 to 120 at both periods, every ``fab_race`` and ``core_race``
+run failed on 3aa1a24's netlist and passed on 6fc0751's. The ``GRID_STEP``
+acted again after 9 to 21 of the 32 resets at ``a + 1``. After core resets
+the dump read ended OKAY in 20 to 30 of 96 trials and ERROR with two cycles
+of ``ahb_hresp`` high and ``ahb_hreadyout`` low in 18 to 28, and
+``CAL_RESTART`` was lost in 16 to 28. Each of the 15,360 race trials had a
+random resolution.
+
+Only the flip-flop cells race. The partition's registers, the latches of
+the clock gates, reset recovery and removal, and hold keep zero-delay
+behaviour, and the routed netlist is not simulated. A ``BIST_START`` run
+again after a fabric reset is not driven, because a repeated ``GRID_STEP``
+shows at once as ``OVERRUN``.
 
 Partition clock groups
 ----------------------
