@@ -24,6 +24,12 @@ export CTS_ARGS = -max_skew 0.15
 # unless told to mend only the ends that miss it
 export HOLD_REPAIR_ARGS = -hold_missed_only
 
+# The top's cells cover an eighth of its free core, so its repairs may spend
+# area on period. At the default price the layout tool's setup repair stopped
+# 0.01 to 0.05 ns short on the input port paths into the bridge's core half
+# at 140 MHz and named this setting as the way on.
+export TOP_OPT_CONFIG = -area_per_period 20
+
 # inferred clock gates get their test enable after synthesis
 CONNECT_TEST_ENABLE = python3 tools/test_enable.py
 
