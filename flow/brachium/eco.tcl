@@ -5,10 +5,11 @@ load_stage route
 
 set block [ord::get_db_block]
 
-# hold on the extracted wires of the routed layout
+# setup and hold on the extracted wires of the routed layout
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/eco_before.spef
 read_spef $build_dir/eco_before.spef
+set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 set shift_before [sta::worst_slack -min -scene shift_fast]
 
@@ -18,7 +19,7 @@ set shift_before [sta::worst_slack -min -scene shift_fast]
 # are routed again.
 set places [dict create]
 foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
 
@@ -61,6 +62,8 @@ foreach {name place} $corr_places {
 puts "partition outputs over $max_fanout gates, buffered at their pins: $output_buffers"
 repair_design
 
+repair_timing -setup -setup_margin $eco_setup_margin
+
 set_mode shift
 source constraints/mean_arrival.tcl
 set outside [at_mean_arrival scan_clk]
@@ -75,7 +78,8 @@ detailed_placement
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+  if {[dict exists $places $name] && \
+      [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -108,6 +112,7 @@ write_spef $build_dir/eco.spef
 read_spef $build_dir/eco.spef
 lassign [clock_figures] clock_lines
 stage_figures eco [concat [list \
+  [format "setup before the ECO        %.3f ns" $setup_before] \
   [format "hold before the ECO         %.3f ns, shift %.3f ns" $hold_before $shift_before] \
   "partition outputs buffered  $output_buffers" \
   $scan_line \

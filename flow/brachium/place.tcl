@@ -6,6 +6,9 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $build_dir/floorplan.odb
+if {[llength $opt_config]} {
+  set_opt_config {*}$opt_config
+}
 read_sdc $func_sdc
 set_dont_use $dont_use
 

@@ -135,6 +135,12 @@ set hold_margin 0.05
 set memory_hold_margin 0.1
 set eco_hold_margin 0.03
 
+# Setup is repaired on global routes with no margin, and the detailed
+# routes of an input port path into the bridge's core half came out about
+# 0.05 ns slower at the faster grade. The ECO repairs setup on the extracted
+# wires first, with a small margin for the final extraction.
+set eco_setup_margin 0.03
+
 # A chip's flat timing counts the shift inputs' hold budget from the mean
 # clock over both levels, which lies about 0.05 ns ahead of the top's own
 # mean at the fast corner, so the ECO judges those inputs with more in hand.
@@ -155,6 +161,14 @@ set partition_output_buffer sg13g2_buf_4
 set hold_options {}
 if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
   set hold_options $::env(HOLD_REPAIR_ARGS)
+}
+
+# The top's cells take up an eighth of its free core, so its repairs may
+# spend more area on period than the layout tool's default price allows.
+# The price is the tool's own setting and comes from the tool layer.
+set opt_config {}
+if {[info exists ::env(TOP_OPT_CONFIG)]} {
+  set opt_config $::env(TOP_OPT_CONFIG)
 }
 
 # placement
@@ -206,6 +220,9 @@ proc load_stage {stage {tree_built 1}} {
     add_shift_mode
   }
   set_dont_use $::dont_use
+  if {[llength $::opt_config]} {
+    set_opt_config {*}$::opt_config
+  }
   wire_estimates
 }
 
