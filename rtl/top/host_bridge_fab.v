@@ -91,17 +91,6 @@ module host_bridge_fab (
     .q     (resp_err)
   );
 
-  // the synchronizers refill in the two cycles after the fabric reset
-  reg [1:0] settle;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      settle <= 2'b00;
-    end else begin
-      settle <= {settle[0], 1'b1};
-    end
-  end
-
   // a request that the core half has not answered; after a fabric reset it
   // may be one that this half no longer waits for, whose answer is dropped
   reg  pending;
@@ -110,7 +99,9 @@ module host_bridge_fab (
   wire busy = req_sync ^ ack_sync;
   wire answered = ack_sync ^ ack_seen;
 
-  assign core_ready = settle[1] & ready_sync & (pending | ~busy);
+  // the synchronizers refill together in the two cycles after a fabric
+  // reset, and ready_sync keeps core_ready low until they have
+  assign core_ready = ready_sync & (pending | ~busy);
 
   wire issue = start & core_ready & ~pending;
 
