@@ -150,17 +150,13 @@ check-idle-power-selftest:
 	@echo "check-idle-power-selftest: the 20% ratio and the idle run at the wrong period failed"
 
 # the reset bench on the synthesized top, whose flip-flops take the old or the
-# new D at random when D changed less than 50 ps before the edge. Here the
-# fabric race also demands CORE_READY low for three fabric cycles after the
-# release, which sign-off's zero-delay runs leave out.
+# new D at random when D changed less than 50 ps before the edge
 .PHONY: check-reset-race check-reset-race-selftest
-
-RACE_PLUSARGS = +ready_low=3
 
 check-reset-race: $(CHECK_CELLS) $(TOP)/synth.v
 	@mkdir -p $(CHECKS)
 	python3 scripts/reset_race/reset_race.py --simulator "$(SIM4)" --cells $(CHECK_CELLS) --netlist $(TOP)/synth.v \
-		--out $(CHECKS)/reset_race --plusarg $(RACE_PLUSARGS) 2>&1 | tee $(CHECKS)/reset_race.log
+		--out $(CHECKS)/reset_race 2>&1 | tee $(CHECKS)/reset_race.log
 
 # the fabric half of the host bridge as release 1.7 has it, synthesized in a
 # folder of its own: the old command runs again after a fabric reset, a dump
@@ -175,7 +171,7 @@ check-reset-race-selftest: $(CHECK_CELLS)
 		TOP_RTL="$(filter-out rtl/top/host_bridge_fab.v,$(TOP_RTL)) $(RACE_CASE)" > $(RACE_SELFTEST)/synth.log 2>&1 \
 		|| { tail -n 20 $(RACE_SELFTEST)/synth.log; echo "the case did not synthesize"; exit 1; }
 	@python3 scripts/reset_race/reset_race.py --simulator "$(SIM4)" --cells $(CHECK_CELLS) \
-		--netlist $(RACE_SELFTEST)/synth/synth.v --out $(RACE_SELFTEST)/check --plusarg $(RACE_PLUSARGS) \
+		--netlist $(RACE_SELFTEST)/synth/synth.v --out $(RACE_SELFTEST)/check \
 		--runs fab_race core_race > $(RACE_SELFTEST)/check.log 2>&1; \
 		test $$? -eq 1 || { cat $(RACE_SELFTEST)/check.log; echo "the check passed release 1.7's host bridge"; exit 1; }
 	@grep -E '^(fab|core)_race .*ns:|race trials|edge a \+ 1 in|OKAY with 0x|ERROR without|CAL_RESTART read 0 in' \

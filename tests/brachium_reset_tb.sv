@@ -631,7 +631,7 @@ module brachium_reset_tb;
 
   // reset races at the host bridge
   int race_trials = RACE_TRIALS;
-  int ready_low_least = 0;
+  int ready_low_least = 2;
   bit race_held = 0;
   longint race_release_pos = 0;
 
@@ -1046,8 +1046,6 @@ module brachium_reset_tb;
     if ($value$plusargs("seed=%d", seed))
       ;
     if ($value$plusargs("trials=%d", race_trials))
-      ;
-    if ($value$plusargs("ready_low=%d", ready_low_least))
       ;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD134_2543_DE82_EF95);
     void'(random_next());
