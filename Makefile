@@ -157,7 +157,7 @@ RTL.brachium = $(TOP_RTL)
 # (check-flat-timing), so each name appears once here.
 OWN_CHECKS = check-floorplan check-macro-paths check-insertion check-flat-timing \
 	check-ir-split check-scan-shift check-xprop check-clock-groups check-idle-power \
-	check-gds-tree antenna-strict
+	check-gds-tree check-reset-race antenna-strict
 
 # SIGNOFF_FLAGS=--release for a release run, which compares its figures with
 # runs/signoff.csv; --record renews that file in a run of its own
@@ -210,7 +210,8 @@ runs-pictures:
 
 # the project's tests, as CI runs them
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
-CHECK_SELFTESTS = check-macro-paths-selftest check-clock-groups check-clock-groups-selftest power-split-selftest
+CHECK_SELFTESTS = check-macro-paths-selftest check-clock-groups check-clock-groups-selftest power-split-selftest \
+	check-reset-race-selftest
 
 .PHONY: test
 test:
