@@ -30,10 +30,10 @@ covers each row is named in the test plan (``doc/verification.rst``).
        access that was never issued, the first access after release returns
        stale data, and a core reset after a grid step repeats the step.
      - serious
-     - The core reset clears both toggles and the fabric half's copies of
-       the core half's levels at once, through a synchronizer in each
-       domain, and the fabric reset clears only the fabric half's own
-       transfer state (rows B1 and B2). Core status crosses as levels.
+     - The core reset clears both toggles at once, through a synchronizer
+       in each domain. The fabric half's transfer state is on the fabric
+       reset alone and reads the core half through synchronizers of its
+       own (rows B1 to B4). Core status crosses as levels.
      - bench ``core_reset``, ``fab_reset``; reset bench
    * - R3
      - MBIST entry and exit waited for bin 0. With no traffic the march never
@@ -485,12 +485,36 @@ covers each row is named in the test plan (``doc/verification.rst``).
        The fall counted as a core reset: ``CAL_RESTART`` was set while
        ``CTRL.CAL`` was set, and an access made at the first 1 got ERROR.
      - serious
-     - The fabric half's copy of ``core_ready`` is cleared by the core reset
-       alone, and the core half keeps ``core_ready`` through a fabric reset.
-       ``CORE_READY`` rises once the status synchronizers have refilled and
-       any request made before the reset has been answered.
+     - The core half keeps ``core_ready`` through a fabric reset.
+       ``CORE_READY`` rises once the fabric half's synchronizers have
+       refilled and any request made before the reset has been answered.
      - reset bench runs ``edge_ready`` and ``edge_cal`` (one-edge fabric
        resets at every phase against ``core_clk``)
+   * - B3
+     - A fabric reset asserted within a setup time of the fabric edge that
+       issued a core access could move the request toggle while a request
+       field kept the previous request, so the core half ran the previous
+       command again. A ``BIST_START`` answered before ran a second march
+       that nothing reported.
+     - serious
+     - The request toggle moves from a registered issue a fabric cycle after
+       the request fields load, so a fabric reset at either edge leaves no
+       request or the whole new one.
+     - reset bench run ``fab_race`` on the synthesized top with flip-flops
+       that resolve a late input at random (``make check-reset-race``)
+   * - B4
+     - A core reset asserted within a setup time of a fabric edge changed the
+       fabric half's ``core_ready`` and busy level through logic, and the
+       slave's and the bridge's registers on the fabric reset each took the
+       old or the new value. A waiting read ended OKAY with stale data, the
+       first ERROR cycle came twice, or ``CAL_RESTART`` was lost.
+     - serious
+     - The fabric half's transfer registers read the core half's ready
+       level, the request toggle, the acknowledge toggle and the error flag
+       only through synchronizers on the fabric reset. ``CORE_READY`` falls
+       within 3 fabric cycles of a core reset, and a copy of the ready level
+       on the core reset holds the request toggle in that time.
+     - reset bench run ``core_race``, as for B3
 
 Rows S1 to S3 were found later by reading the plan, and the interface
 specification (``doc/interface.rst``) settles them. Rows L1 to L4 come from
@@ -509,4 +533,6 @@ sign-off) and ``025`` (release 1.5). Rows E1 to E3 come from the review of the
 interrupt change of release 1.6, taken as the ECO ``eco1`` on release 1.5's
 routed top (``runs/026``). Rows B1 and B2 are faults of the host bridge's
 reset handling found at the ports of release 1.6 and mended in release 1.7
-(``runs/028``).
+(``runs/028``). Rows B3 and B4 are reset races at the same bridge, found in
+release 1.7 with flip-flop models that take a late input either way, and
+mended in release 1.8 (``runs/030``).

@@ -217,9 +217,9 @@ together. They differ in how they are released.
      - Release
      - Effect alone
    * - ``core_rst_n``
-     - asynchronous, through a synchronizer in the core domain, bounded
-       by the core period (8.333 or 7.143 ns) to that synchronizer with no
-       hold check
+     - asynchronous, through a synchronizer in the core domain and one in
+       the fabric domain for the host bridge, bounded by the core period
+       (8.333 or 7.143 ns) to both synchronizers with no hold check
      - the datapath, sequencer and MBIST state are cleared and the core
        returns to correction mode, memories are kept, and ``in_ready``
        rises 2 to 20 core cycles after release

@@ -636,11 +636,15 @@ transfer after the reset.
        flight are lost. Partition, sequencer and BIST state are cleared, and
        with them every core bit of ``STATUS`` (``EMPTY`` reads 1), which puts
        the core in correction mode. Memory contents are kept, except that
-       MBIST in progress leaves them undefined. ``CORE_READY`` falls at once
-       and rises within 10 fabric cycles of the release while ``core_clk``
-       runs. Core accesses get ERROR until it rises, and so does one whose
-       answer the slave has not yet taken, even if it has already acted in
-       the core. ``CAL_RESTART`` is set if ``CTRL.CAL`` is set and
+       MBIST in progress leaves them undefined. ``CORE_READY`` falls
+       within 3 fabric cycles while ``fab_clk`` runs, and rises within 10
+       fabric cycles of the release while ``core_clk`` runs. A core access
+       that the core half has not answered when the reset is asserted gets
+       ERROR, even if it has already acted in the core, and so does every
+       core access made before ``CORE_READY`` rises again. None of them
+       acts after the release. One that the core half answered just before
+       the reset gets that answer or ERROR. ``CAL_RESTART`` is set if
+       ``CTRL.CAL`` is set and
        ``CORE_READY`` was 1, and ``BIST_ABORTED`` if a ``BIST_START`` had
        been answered OKAY and ``BIST_DONE`` not yet seen. A ``BIST_START``
        answered ERROR this way sets no ``BIST_ABORTED``, even if the march
@@ -656,21 +660,35 @@ transfer after the reset.
        ``core_clk`` runs, and core accesses meanwhile get ERROR.
 
 The two halves of the host bridge pass each request by a request toggle
-and each answer by an acknowledge toggle. Each toggle crosses through a
-two-flop synchronizer, with the request fields or the answer held beside
-it, and the request fields change only when the core half has answered the
-last request. ``core_rst_n`` reaches the fabric half through a second
-synchronizer, in the fabric domain, which test mode bypasses like the
-first. It clears the request toggle and the fabric half's copies of the
-acknowledge toggle and of the core half's ready level at the same instant
-as the core half clears their sources.
+and each answer by an acknowledge toggle. The fabric half loads the request
+fields one fabric cycle before it moves the request toggle, and only when
+the core half has answered the last request. The core half reads them after
+the toggle's two-flop synchronizer and holds its answer beside the
+acknowledge toggle. The fabric half's transfer registers, which
+``fab_rst_n`` clears, read the core half's ready level, the request toggle
+and the acknowledge toggle through two-flop synchronizers of their own. The
+answer's error flag crosses through another, every cycle, and the slave
+reads it a cycle after the answer is taken, so it sees the ERROR that a core
+reset sets before the acknowledge toggle that the same reset moves. The
+read data is taken on the synchronized acknowledge, and no reset changes
+it.
+
+``core_rst_n`` reaches the fabric half through a second reset synchronizer,
+in the fabric domain, which test mode bypasses like the first. It clears
+the request toggle at the same instant as the core half clears its state,
+so no request is taken twice. It also clears a copy of the core half's
+ready level on the same reset, and the request toggle moves only while that
+copy is high. A request made in the cycles before the fabric half sees the
+core reset is therefore never taken, and it is answered ERROR when
+``CORE_READY`` falls.
 
 ``fab_rst_n`` clears only the fabric half's own transfer state and its
-status and fail synchronizers. It does not reach the core half and moves neither
-toggle, so the core half never takes a fabric reset for a request. After a
-fabric reset ``CORE_READY`` reads 0 for two fabric cycles while the status
-synchronizers refill, and stays 0 while a request made before the reset is
-unanswered. That answer is dropped. A transfer on the AHB port or on the
+synchronizers. It does not reach the core half, and it moves neither toggle
+on its own. A fabric reset at the edge where the request toggle moves
+leaves it moved or not, and the fields hold the whole request either way.
+After a fabric reset ``CORE_READY`` reads 0 for two fabric cycles while
+the synchronizers refill, and stays 0 while a request made before the reset
+is unanswered. That answer is dropped. A transfer on the AHB port or on the
 bin port is never accepted while the logic behind it is in reset.
 
 Where requests meet

@@ -574,9 +574,8 @@ moved onto the race edge as well, and in ``core_race`` one low phase of
      - Every read with ``CORE_READY`` set shows ``OVERRUN`` clear and
        ``STEP_PENDING`` and ``CAL_ACTIVE`` set, so the step never acts again.
        ``CORE_READY`` first reads 1 within 10 fabric cycles of the release and
-       never 0 after that, and ``in_ready`` is high throughout. With
-       ``+ready_low=N``, ``CORE_READY`` also reads 0 for the first ``N``
-       cycles.
+       never 0 after that, and ``in_ready`` is high throughout.
+       ``CORE_READY`` reads 0 in the first two cycles after the release.
    * - ``core_race``
      - A power-up, then trials of ``CTRL`` written with 0x1 and read, which
        leaves 0x1 on ``ahb_hrdata``, and a read of the dump word at 0x8000
@@ -658,23 +657,22 @@ Races at a fabric edge
 In a zero-delay simulation every flip-flop takes a change of its input in
 the same way, so a reset asserted a few picoseconds before an edge cannot
 split the host bridge's registers. ``fab_race`` and ``core_race`` therefore
-pass in Verilator on release 1.7 (3aa1a24, this RTL) as on the bridge mend
-of 6fc0751, with seeds 1 to 25 at 8.333 and 7.143 ns and from five random
+pass in Verilator on release 1.7 (3aa1a24) as on the mended bridge
+(644cc43), with seeds 1 to 25 at 8.333 and 7.143 ns and from five random
 start states at 8.333 ns. They take 0.11 s and 0.04 s.
 
 ``make check-reset-race`` (``scripts/reset_race/``) runs every run of the
 reset bench's sign-off entry, with its seed, at 8.333 and 7.143 ns on the
-top's synthesized netlist (``build/brachium/synth.v``), and passes
-``+ready_low=3`` to each. The partition ``corr`` and the clock gate module
-come from their RTL, the kit cells from the models that the other checks
-build from Liberty, and the SRAMs from ``tb/sram``. Every flip-flop cell is
-replaced by a model of the same name and pins (``race_flops.v``). When D
-changed less than 50 ps before the clock edge, the model takes the value
-that D had before the change or the new one, at random, and prints the
-resolution. Each flip-flop has its own random stream, seeded from ``+seed``
-and its instance name. Reset acts at once. A change of D in the time step of
-the edge itself was launched by that edge, so the flip-flop keeps the
-earlier value.
+top's synthesized netlist (``build/brachium/synth.v``). The partition
+``corr`` and the clock gate module come from their RTL, the kit cells from
+the models that the other checks build from Liberty, and the SRAMs from
+``tb/sram``. Every flip-flop cell is replaced by a model of the same name
+and pins (``race_flops.v``). When D changed less than 50 ps before the clock
+edge, the model takes the value that D had before the change or the new
+one, at random, and prints the resolution. Each flip-flop has its own random
+stream, seeded from ``+seed`` and its instance name. Reset acts at once. A
+change of D in the time step of the edge itself was launched by that edge,
+so the flip-flop keeps the earlier value.
 
 The check fails on a flip-flop cell that has no race model, on a failed
 run, and on a race trial with no random resolution at an edge less than
@@ -682,10 +680,7 @@ run, and on a race trial with no random resolution at an edge less than
 would give. The netlist holds ``sg13g2_dfrbpq_1`` alone. In ``fab_race`` the
 core edge on the race edge makes the core half's synchronizer of
 ``CTRL.CAL``, whose input the fabric reset clears, resolve in every trial,
-because at edges ``a + 2`` and ``a + 3`` no fabric flip-flop of release 1.7
-sees its input change. Sign-off's runs leave out ``+ready_low=3``, since
-release 1.7 reads ``CORE_READY`` 1 at the third cycle after a fabric
-release.
+because at some race edges no fabric flip-flop sees its input change.
 
 ``make check-reset-race-selftest`` synthesizes the top in its own build
 folder with ``tests/cases/reset_race/host_bridge_fab.v``, the fabric half of
@@ -693,12 +688,11 @@ release 1.7, in place of ``rtl/top/host_bridge_fab.v``, and runs
 ``fab_race`` and ``core_race`` there. It passes only if the check fails
 with the ``GRID_STEP`` acting again after fabric resets at edge ``a + 1`` at
 both periods, a dump read ending wrongly or ``CAL_RESTART`` lost after core
-resets, and a random resolution in every trial. The check takes about 11 s
-and the selftest 3 s.
+resets, and a random resolution in every trial. The check takes about 7 s
+and the selftest 2 s.
 
-6fc0751's RTL was synthesized with the same script for the table. The
-counts are those of the sign-off seeds, and they are the same at both
-periods, because each flip-flop's draws follow the seed.
+The table gives the counts of the sign-off seeds, which are the same at
+both periods, because each flip-flop's draws follow the seed.
 
 .. list-table::
    :header-rows: 1
@@ -706,17 +700,16 @@ periods, because each flip-flop's draws follow the seed.
 
    * - Run
      - 3aa1a24 netlist
-     - 6fc0751 netlist
+     - 644cc43 netlist
    * - ``fab_race``
      - ``GRID_STEP`` acted again (``STATUS`` 0x00000287, ``OVERRUN`` set)
        after 21 of the 32 resets at edge ``a + 1`` and none at ``a + 2`` or
-       ``a + 3``. ``CORE_READY`` first read 1 at cycle 3 after every release.
-       128 random resolutions at the race edges, in the ``CTRL.CAL``
-       synchronizer in every trial and in the request toggle in the 32
-       trials at ``a + 1``.
-     - No failure. ``CORE_READY`` first read 1 at cycle 4. 128 random
-       resolutions at the race edges, the request toggle's in the 32 trials
-       at ``a + 2``.
+       ``a + 3``. 128 random resolutions at the race edges, in the
+       ``CTRL.CAL`` synchronizer in every trial and in the request toggle in
+       the 32 trials at ``a + 1``.
+     - No failure. ``CORE_READY`` first read 1 at cycle 3 after every
+       release. 128 random resolutions at the race edges, the request
+       toggle's in the 32 trials at ``a + 2``.
    * - ``core_race``
      - The dump read ended OKAY with 0x00000001 after 20 of 96 resets (5, 9
        and 6 at ``a + 2``, ``a + 3`` and ``a + 4``), and ERROR with two cycles
@@ -724,22 +717,26 @@ periods, because each flip-flop's draws follow the seed.
        ``CAL_RESTART`` read 0 after 23. 480 random resolutions at the race
        edges, in the slave's ``state``, ``hresp``, ``ready_seen`` and
        ``cal_restart`` and the bridge's ``pending`` in every trial.
-     - No failure. ``CORE_READY`` first read 1 8 or 9 cycles after the
-       release, and the 49 dump reads made with ``CORE_READY`` low (48 at
-       7.143 ns) got ERROR. 160 and 163 random resolutions at the race edges,
-       in the fabric half's synchronizers of the ready level and the request
-       toggle.
+     - No failure, and the 49 dump reads made with ``CORE_READY`` low (48 at
+       7.143 ns) got ERROR. 160 random resolutions at 8.333 ns and 168 at
+       7.143 ns at the race edges, all in first stages of the fabric half's
+       synchronizers (ready level, request toggle, acknowledge, error flag).
    * - the five other runs
      - Pass, with at most two random resolutions in a run.
      - Pass.
 
 With seeds 101 to 120 at both periods, every ``fab_race`` and ``core_race``
-run failed on 3aa1a24's netlist and passed on 6fc0751's. The ``GRID_STEP``
-acted again after 9 to 21 of the 32 resets at ``a + 1``. After core resets
-the dump read ended OKAY in 20 to 30 of 96 trials and ERROR with two cycles
-of ``ahb_hresp`` high and ``ahb_hreadyout`` low in 18 to 28, and
-``CAL_RESTART`` was lost in 16 to 28. Each of the 15,360 race trials had a
-random resolution.
+run failed on 3aa1a24's netlist and passed on 644cc43's, with at least 128
+random resolutions in each run. On 3aa1a24 the ``GRID_STEP`` acted again
+after 9 to 21 of the 32 resets at ``a + 1``. After core resets the dump read
+ended OKAY in 20 to 30 of 96 trials and ERROR with two cycles of
+``ahb_hresp`` high and ``ahb_hreadyout`` low in 18 to 28, and
+``CAL_RESTART`` was lost in 16 to 28.
+
+The count of two cycles in ``fab_race`` was seen to fail on a copy of
+644cc43's fabric half with its ready synchronizer on the core reset, as in
+release 1.7 without its settle counter: ``CORE_READY`` read 1 at the first
+cycle after every release, with the status bits still cleared.
 
 Only the flip-flop cells race. The partition's registers, the latches of
 the clock gates, reset recovery and removal, and hold keep zero-delay
