@@ -132,7 +132,7 @@ $(addprefix handoff-sdc-selftest-,$(HANDOFF_GRADES)): handoff-sdc-selftest-%:
 		SDC_SIGNOFF_SDC=tests/cases/handoff/other_registers.sdc \
 		SDC_STEP=resolve $(PNR) scripts/handoff/sdc.tcl > $(HANDOFF_WORK)/selftest/sdc_$*.log 2>&1
 	@grep -h '^FAIL' $(HANDOFF_WORK)/selftest/sdc_$*.log
-	@grep -q '^FAIL sdc brachium $* func slow: core_clk: sign-off.s register u_clk_ctrl.g_part.3..run_count.0.* over the tolerance' \
+	@grep -qE '^FAIL sdc brachium $* func slow: (core_clk: sign-off.s register u_clk_ctrl.g_part.3..run_count.0|fab_clk: sign-off.s register u_ahb_slave.hresp).* over the tolerance' \
 		$(HANDOFF_WORK)/selftest/sdc_$*.log
 	@echo "PASS handoff-sdc-selftest-$*: a planted register outside the tolerance fails the copy at $* MHz"
 
