@@ -7,6 +7,25 @@ bars, runs every own check and builds the hand-off. A release is named by
 its commit. The table of releases and the state of the current one are in the
 README, and the record of every run in ``runs/``.
 
+Release 1.8
+-----------
+
+Release 1.8 mends two reset races at the host bridge
+(``doc/design_review.rst``, rows B3 and B4). The fabric half's transfer
+registers read the core half and the request toggle only through
+synchronizers on the fabric reset, the answer's error flag crosses as a
+level of its own, and the request toggle moves a fabric cycle after the
+request fields load, from a registered issue and only while a copy of the
+core half's ready level on the core reset is high. ``CORE_READY`` now falls
+within 3 fabric cycles of a core reset instead of at once, and a core
+access takes one fabric cycle more. The reset bench gains the runs
+``fab_race`` and ``core_race``, and ``make check-reset-race`` runs the
+bench on the synthesized top with flip-flops that resolve a late input at
+random. The top is laid out again from its sources with the same floorplan,
+outline and pins, its repairs take the tool layer's price for area against
+period, and the ECO stage also repairs setup (``runs/030``). The partition
+is release 1.6's.
+
 Release 1.7
 -----------
 

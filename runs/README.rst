@@ -385,3 +385,19 @@ corner. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 298,844 and 167,248
+   * - ``030-reset-race``
+     - 644cc43, 084724d, c37fb0f (record)
+     - all four, flat at both grades
+     - the bridge's reset-race mend, the top laid out again; without the
+       tool layer's repair price the top missed setup at 140 MHz by 0.052
+       ns (0.028 after the ECO's setup repair); record runs SIGNOFF PASS at
+       all four levels, every own check and the hand-off passed, its
+       selftest failed on the fabric register it met first (mended in
+       3cae1df)
+     - 120 MHz: partition +0.902, top +1.252, flat +1.239; 140 MHz:
+       partition +0.116, top +0.062, flat +0.049
+     - 0
+     - partition +0.062, top +0.069 (shift), flat +0.067 (func)
+     - 0
+     - 0
+     - 298,844 and 166,146
