@@ -929,68 +929,68 @@ fails.
 Release figures
 ---------------
 
-Release 1.7 keeps release 1.6's partition, whose final DEF is byte for byte
-the same, and lays the top out again from RTL that holds the interrupt
-registers and the host bridge's reset mend. The table gives the top's
-figures from the release run of release 1.7 (``runs/029``) beside those of
-release 1.6's ECO top (``runs/027``).
+Release 1.8 keeps release 1.6's partition, whose final DEF is byte for byte
+the same, and lays the top out again from RTL that holds the host bridge's
+reset-race mend. The table gives the top's figures from the release run of
+release 1.8 (``runs/031``) beside those of release 1.7 (``runs/029``).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 1.6 at 120 MHz
      - 1.7 at 120 MHz
-     - 1.6 at 140 MHz
+     - 1.8 at 120 MHz
      - 1.7 at 140 MHz
+     - 1.8 at 140 MHz
    * - top setup at slow (ns)
-     - +1.329
      - +1.271
-     - +0.139
+     - +1.252
      - +0.081
+     - +0.062
    * - top hold at fast, func and mbist / shift (ns)
-     - +0.096 / +0.035
      - +0.078 / +0.060
+     - +0.073 / +0.069
      - as at 120 MHz
      - as at 120 MHz
    * - flat hold at fast, func and mbist / shift (ns)
-     - +0.096 / +0.035
      - +0.057 / +0.060
+     - +0.067 / +0.069
      - as at 120 MHz
      - as at 120 MHz
    * - block power, workload (mW)
-     - 111.26
      - 111.83
-     - 129.33
+     - 111.53
      - 130.28
+     - 129.97
    * - block power, at-speed MBIST / calibration with its dump (mW)
-     - 136.03 / 201.02
      - 135.88 / 200.59
-     - 158.60 / 236.72
+     - 135.73 / 201.78
      - 158.40 / 236.48
+     - 158.24 / 235.07
    * - top standard-cell area (um2), cells
-     - 166,680, 10,374
      - 167,248, 10,522
+     - 166,146, 10,240
      - as at 120 MHz
      - as at 120 MHz
    * - top hold buffers (at most 188)
-     - 76
+     - 61
      - 61
      - as at 120 MHz
      - as at 120 MHz
    * - the top's fabric scan chain (flops)
-     - 213
      - 216
+     - 221
      - as at 120 MHz
      - as at 120 MHz
 
-The partition's power at the workload reads 25.86 mW at 120 MHz and
-30.14 mW at 140 MHz, against 25.65 and 29.83 mW in release 1.6 on the same
-layout, because the locked testbench's workload run now checks the
-interrupt and its power window moves (``runs/028``).
+A core access takes one fabric cycle more than in release 1.7, so the
+locked testbench's workload run ends at 102,440 cycles instead of 93,574
+and its power window moves. The partition's power at the workload reads
+25.76 mW at 120 MHz and 30.03 mW at 140 MHz on the same layout (25.86 and
+30.14 mW in release 1.7).
 
 The figures below are those that the README's targets leave out. Rows
-that name ``runs/029`` come from release 1.7's release run. The others are
+that name ``runs/031`` come from release 1.8's release run. The others are
 of the partition, whose layout release 1.5 made (``runs/024`` and
 ``runs/025``). Every limit holds at both grades unless its row names
 one. A dash marks a figure that is not taken at that grade, and "as at 120
@@ -1006,27 +1006,27 @@ setup at slow (1.08 V, 125 C) and hold at fast (1.32 V, -40 C).
      - Run
    * - partition power at the 120 MHz workload, at most 27.27 mW (15% under
        release 1.4's 32.08 mW)
-     - 25.86 mW (1.4: 32.08)
-     - 30.14 mW, reported (1.4: 37.35)
-     - ``runs/029``, sign-off ``power``
+     - 25.76 mW (1.4: 32.08)
+     - 30.03 mW, reported (1.4: 37.35)
+     - ``runs/031``, sign-off ``power``
    * - block power at the workload, at most release 1.4's 136.82 mW at
        120 MHz, reported at 140 MHz
-     - 111.83 mW
-     - 130.28 mW
-     - ``runs/029``, sign-off ``power``
+     - 111.53 mW
+     - 129.97 mW
+     - ``runs/031``, sign-off ``power``
    * - case power in at-speed MBIST and in calibration with its dump, no
        higher than release 1.4's at either level
-     - partition 23.21 and 36.04 mW, block 135.88 and 200.59 mW
-     - partition 27.07 and 42.64 mW, block 158.40 and 236.48 mW
-     - ``runs/029``, ``make ir-case-runs``
+     - partition 23.21 and 36.39 mW, block 135.73 and 201.78 mW
+     - partition 27.07 and 42.35 mW, block 158.24 and 235.07 mW
+     - ``runs/031``, ``make ir-case-runs``
    * - clock gate enables, setup at slow (flat), slack >= 0
-     - +1.600 (``in_valid``'s gate)
-     - +0.410 (``in_valid``'s gate, +2.047 at fast)
-     - ``runs/029``, ``make check-flat-timing``
+     - +1.408 (``in_valid``'s gate)
+     - +0.218 (``in_valid``'s gate, +1.964 at fast)
+     - ``runs/031``, ``make check-flat-timing``
    * - clock gate enables, hold at fast (flat), slack >= 0
-     - +0.150
+     - +0.153
      - as at 120 MHz
-     - ``runs/029``, ``make check-flat-timing``
+     - ``runs/031``, ``make check-flat-timing``
    * - the partition's 17 gate enables, setup at slow and hold at fast,
        slack >= 0
      - +4.467, +0.447
@@ -1039,9 +1039,9 @@ setup at slow (1.08 V, 125 C) and hold at fast (1.32 V, -40 C).
      - ``runs/024``, flat timing and the tree step's macro report
    * - partition outputs' earliest change at fast (flat), no earlier than
        0.05 ns after the mean clock
-     - 0.115 ns (``func``), 0.118 ns (``shift``)
+     - 0.117 ns (``func``), 0.122 ns (``shift``)
      - as at 120 MHz
-     - ``runs/029``, ``make check-flat-timing``
+     - ``runs/031``, ``make check-flat-timing``
    * - partition clock pin to its latest sink, at most 2.31 ns
      - 2.081 ns
      - as at 120 MHz
@@ -1049,7 +1049,7 @@ setup at slow (1.08 V, 125 C) and hold at fast (1.32 V, -40 C).
    * - the top's own standard-cell idle power, at most 3.0 mW (release 1.1)
      - 2.50 mW
      - -
-     - ``runs/029``, ``make check-idle-power``
+     - ``runs/031``, ``make check-idle-power``
    * - partition standard-cell area, at most 304,257 um2
      - 298,844 um2
      - as at 120 MHz
@@ -1061,17 +1061,17 @@ setup at slow (1.08 V, 125 C) and hold at fast (1.32 V, -40 C).
    * - top hold buffers, at most 188
      - 61
      - as at 120 MHz
-     - ``runs/029``, ``make hold-census``
+     - ``runs/031``, ``make hold-census``
    * - static IR drop of the partition in the workload, MBIST and
        calibration, at most 1.5% on each rail
      - 0.108% or less
      - 0.126% or less
-     - ``runs/029``, ``make check-ir-split``
+     - ``runs/031``, ``make check-ir-split``
    * - static IR drop of the top in the workload, MBIST and calibration, at
        most 1.5% on each rail
-     - 0.261% or less (VDD in calibration)
-     - 0.304% or less (VDD in calibration)
-     - ``runs/029``, ``make check-ir-split``
+     - 0.279% or less (VDD in MBIST)
+     - 0.326% or less (VDD in MBIST)
+     - ``runs/031``, ``make check-ir-split``
 
 Make targets
 ------------
