@@ -401,3 +401,17 @@ corner. A dash means the stage did not produce the figure.
      - 0
      - 0
      - 298,844 and 166,146
+   * - ``031-release-1.8``
+     - c37fb0f (record and release)
+     - all four, flat at both grades
+     - release: SIGNOFF PASS at ``corr``, ``corr-140``, ``brachium`` and
+       ``brachium-140``, every own check with ``check-reset-race``, the
+       hand-off and its selftest at each grade; final DEFs equal the record
+       build's
+     - 120 MHz: partition +0.902, top +1.252, flat +1.239; 140 MHz:
+       partition +0.116, top +0.062, flat +0.049
+     - 0
+     - partition +0.062, top +0.069 (shift), flat +0.067 (func)
+     - 0
+     - 0
+     - 298,844 and 166,146
