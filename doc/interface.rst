@@ -456,7 +456,8 @@ reads 1.
    * - 10
      - ``CAL_RESTART``
      - fabric
-     - sticky: a core reset began while ``CTRL.CAL`` was set
+     - sticky: ``CORE_READY`` fell for a core reset while ``CTRL.CAL`` was
+       set
    * - 11
      - ``BIST_ABORTED``
      - fabric
@@ -734,11 +735,12 @@ Clock gating
 The top stops the clocks of its own register groups while they hold their
 values: the input stage, the result merge, each dump buffer, the MBIST
 controller, the core half of the host bridge and the AHB slave (release
-1.1). Nothing changes at a port. ``in_ready``, the latency of 15 cycles,
-``res_valid``, ``res_bin`` and ``res_data`` (zero between results), the AHB
-responses with their wait states and ERROR cycles, ``ahb_irq``, every
-register value, the length of an MBIST run and the effect of each reset are
-those of release 1.0 in every cycle.
+1.1). Clock gating changes nothing at a port. ``in_ready``, the latency of
+15 cycles, ``res_valid``, ``res_bin`` and ``res_data`` (zero between
+results), the AHB responses with their wait states and ERROR cycles,
+``ahb_irq``, every register value, the length of an MBIST run and the effect
+of each reset are in every cycle those of the same RTL with every register
+clock running.
 
 Each dump buffer's memory is clocked on every core cycle. Both of its memory
 enables are low whenever the buffer has no dump, host read or MBIST work,

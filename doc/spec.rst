@@ -931,17 +931,18 @@ budgeted like any partition port. The partition clocks run during reset and
 for 16 cycles after it, so every partition flop sees the release on a
 running clock.
 
-Where the two resets meet, a register of one reset never takes a value
-that the other reset's assertion has just changed through logic. In the
-host bridge the core reset clears the request toggle, and a copy of the
-core half's ready level that lets it move, at the same instant as the core
-half clears its state. The fabric half's transfer registers are on the
-fabric reset and read the core half and the request toggle only through
-synchronizers of their own, and the request toggle moves from a registered
-issue a cycle after the request fields load. The fabric reset clears only
-the fabric half's transfer state and its synchronizers and does not reach
-the core half. The behaviour of each reset alone is given in the interface
-specification.
+Where the two resets meet, a register of one reset never takes a value that
+the other reset's assertion has just changed through logic, except the
+request toggle, whose two values at that edge both leave a whole request or
+none. In the host bridge the core reset clears the request toggle, and a
+copy of the core half's ready level that lets it move, at the same instant
+as the core half clears its state. The fabric half's transfer registers are
+on the fabric reset and read the core half and the request toggle only
+through synchronizers of their own, and the request toggle moves from a
+registered issue a cycle after the request fields load. The fabric reset
+clears only the fabric half's transfer state and its synchronizers and does
+not reach the core half. The behaviour of each reset alone is given in the
+interface specification.
 
 Power
 -----
